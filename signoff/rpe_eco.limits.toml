@@ -1,0 +1,61 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                 # ceiling: twice the planned 50,000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.937
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# PORT BUDGETS OUTSIDE THE BLOCK
+[[timing.port]]
+name = "prop_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "pool_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = "ring_d*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# THROUGHPUT
+# One neighbour row a cycle at 32 aggregator lanes, two cycles a row at 16
+[[goal]]
+figure = "proposal_cycles_at_32_lanes"
+value = "bench_proposal_cycles * bench_agg_lanes / 32"
+max = 3600
