@@ -183,7 +183,7 @@ Each proposal has a conservative index range ``[lo, hi]``:
 - ``Y_lo``, ``Y_hi`` alike with ``cy``, ``B`` and ``D``; ``Z_lo``, ``Z_hi`` with ``cz << 4`` and ``E``.
 - ``lo = (X_lo * VS_y + Y_lo) * VS_z + Z_lo``, ``hi = (X_hi * VS_y + Y_hi) * VS_z + Z_hi``.
 
-Every in-grid neighbour index of the proposal lies in ``[lo, hi]``. Proposals must arrive in non-decreasing order of ``lo``. A proposal that breaks the order can miss voxels that an earlier proposal let go.
+Every in-grid neighbour index of the proposal lies in ``[lo, hi]``. Proposals must arrive in non-decreasing order of ``lo``, counted afresh after a reset or a restart. The result of a proposal that breaks the order is not defined, because it can miss voxels that an earlier proposal let go, or read rows that replaced them.
 
 Pooling
 -------
@@ -273,17 +273,18 @@ Window rules
 A proposal is waiting from acceptance until it starts, and in flight from its start until its point 215 leaves the aggregator. ``L`` is the ``lo`` of the oldest proposal in flight, or of the oldest waiting one if none is in flight; with neither there is no ``L``.
 
 - The refill unit reads the table in order while window slots are free. When the window is full, the oldest voxel is evicted if its key is below ``L``. A slot whose voxel was dropped holds nothing and is freed as soon as it is the oldest.
-- A waiting proposal starts, when the one before it has started, as soon as every table voxel with a key up to its ``hi`` has been inserted or dropped, or the table is exhausted.
+- A waiting proposal starts, when the one before it has started, as soon as every table voxel with a key up to its ``hi`` has been inserted or dropped, or the table is exhausted. The refill unit reads keys ahead of the free window slots, and the decision waits for the key of the next voxel, so a window that fills exactly at ``hi`` is not an overflow. A bad next key is dropped before the decision.
 - If the window is full, its oldest voxel cannot be evicted and no proposal is in flight, the oldest waiting proposal starts with what is present, and ``OVERFLOWS`` counts it. A younger proposal never does this. It waits for the older ones to retire.
 - An insert whose chain is full evicts the oldest voxel while that is allowed. If nothing can be evicted, it waits while a proposal is in flight, while none is waiting, or while its key is above ``hi`` of the oldest waiting proposal. Otherwise it is dropped and ``DROPS`` counts it.
-- A bad key is dropped and counted in ``BAD_KEYS``.
+- A bad key is dropped and counted in ``BAD_KEYS``. A voxel dropped for a bad key or an error response takes its window slot without waiting for it to be free, holds nothing, and counts towards the 1,024 slots until it is the oldest.
+- ``AXI_ERRORS`` counts every beat whose response is not OKAY and every ``axi_rlast`` that disagrees with the burst length; beats are framed by ``axi_arlen``. A bad key in a key beat that failed counts only as an error. Beats discarded during a restart are not counted.
 
 With sorted proposals, no overflow and no drop, a proposal sees exactly the table voxels whose keys lie in ``[lo, hi]``. In general the window is always a run of consecutive table voxels, less the dropped ones, and the outcome of every case above is fixed by the inputs alone.
 
 Register ring
 -------------
 
-The ring is a daisy chain of nodes, each passing bytes from ``ring_din`` to ``ring_dout`` one ``ring_clk`` cycle later. A frame is six bytes, counted on ``ring_din_valid``, and bytes of a frame may have gaps between them:
+The ring is a daisy chain of nodes, each passing bytes from ``ring_din`` to ``ring_dout`` two ``ring_clk`` edges later (an input register and an output register). A frame is six bytes, counted on ``ring_din_valid``, and bytes of a frame may have gaps between them:
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +309,7 @@ A node forwards a frame whose done bit is 1 unchanged. It forwards a frame whose
      - Reset
    * - 0x00
      - ``CONTROL``
-     - 0 ``UPDATE`` (write 1 to request an update; reads 1 until the core has taken it), 1 ``RESTART``
+     - 0 ``UPDATE`` (write 1 to request an update; reads 1 until the core has taken it), 1 ``RESTART`` (reads the value last written)
      - 0
    * - 0x01
      - ``GRID_X``
@@ -371,7 +372,7 @@ A node forwards a frame whose done bit is 1 unchanged. It forwards a frame whose
      - 15:0
      - 0
 
-Registers 0x01 to 0x0B take effect in the core only through an update. The counters saturate at 65,535, are cleared by ``rst_n`` only, and reach the ring within 64 ``ring_clk`` cycles of a change.
+Registers 0x01 to 0x0B take effect in the core only through an update. A second ``UPDATE`` written while one is in progress is queued, with the ``RESTART`` bits of both combined, and copies the registers as they are when it is loaded. ``UPDATE`` also reads 1 while the core's own request after ``rst_n`` is pending. The counters saturate at 65,535, are cleared by ``rst_n`` only, and reach the ring within 64 ``ring_clk`` cycles of a change.
 
 Updates
 ~~~~~~~
@@ -384,7 +385,7 @@ Writing ``CONTROL`` with ``UPDATE`` = 1 copies registers 0x01 to 0x0B and ``REST
 4. if ``RESTART`` was 1, or ``VS_x``, ``VS_y``, ``VS_z``, ``KEY_BASE``, ``FEATURE_BASE`` or ``LENGTH`` changed, empties the window, clears the hash banks (256 cycles) and starts reading again from voxel 0;
 5. clears ``UPDATE`` and raises ``prop_ready``.
 
-Proposals accepted before the request use the old configuration; proposals accepted after it use the new one. A new frame in the same buffer needs ``RESTART``.
+Proposals accepted before ``prop_ready`` falls use the old configuration, and proposals accepted after the update use the new one. The host must not send a proposal it wants under the new configuration before ``UPDATE`` reads 0. A new frame in the same buffer needs ``RESTART``.
 
 Resets
 ------
