@@ -63,7 +63,7 @@ package rpe_pkg;
   typedef struct packed {
     logic [TAG_BITS-1:0] tag;             // point number mod 64, lane = tag[1:0]
     logic [KEY_BITS-1:0] base_key;        // index of the point's own voxel, mod 2^24
-    logic [2:0]          x_inside;        // neighbour column dx = -1, 0, +1 lies in the grid
+    logic [2:0]          x_inside;        // bit dx + 1: neighbour column dx lies in the grid
     logic [2:0]          y_inside;
     logic [2:0]          z_inside;
     logic [3:0]          frac_x;
