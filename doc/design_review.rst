@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed once, before design work began. The review of the plan took only the statement of work and the plan, worked concrete cases through them step by step, and recomputed the budgets. It kept only faults that it could show with a failing case. The plan was corrected for every finding below, and each finding names the testbench run or the sign-off run that covers it. Figures given "in a model" come from the small hash-table and lane models that the review used, which are not part of the repository.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 34 8 24 12
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Pipelined probes broke neighbour order and the 16-row cap.
+     - A point has 17 occupied neighbours, and neighbour 15 is stored in the bucket after its full home. It misses at cycle c + 2 and hits on replay at c + 5, while neighbour 16, started at c + 1, hits at c + 3 as the 16th hit and closes the point without neighbour 15.
+     - high
+     - An in-order result window per lane, replay of the younger probes after a chain continuation, and the cap counted at release. Waiting for every compare instead would cost about 5,500 cycles per proposal.
+     - ``displaced``
+   * - DR-2
+     - The overflow rule fired while an older proposal still held the window.
+     - Proposal A holds keys k0 to k599 and B needs k400 to k1099, which fit alone. The window fills to k1023 while A runs, nothing lies below A's ``lo``, and B starts without k1024 to k1099 and counts an overflow. Arriving after A retired, B would have been complete.
+     - high
+     - Only the oldest proposal, with nothing in flight, may start on overflow. A younger proposal waits for retirement.
+     - ``overlap``
+   * - DR-3
+     - Deleted-slot markers made every miss read four buckets.
+     - Markers are never freed, so free slots run out after a few window turnovers (1,031 after the first fill, 4 after 8,000 slides in a model). 99% of misses then read four buckets, reads per point rise from 34 to 64, and a proposal takes about 4,700 cycles.
+     - high
+     - A count of displaced live keys in every bucket, eviction back to empty, and a probe that stops at a zero count.
+     - ``workload``, with the throughput taken after ten window turnovers
+   * - DR-4
+     - End tokens took row grants.
+     - At 16 rows per point, an end token after every point gives 216 x 17 = 3,672 grants per proposal at 32 lanes, above the 3,600 cycles allowed.
+     - medium
+     - The last row carries a flag. An end token is sent only after a final miss and takes no feature read or accumulator port.
+     - ``workload`` (``proposal_cycles``)
+   * - DR-5
+     - Full chains dropped voxels in normal traffic.
+     - With 1,024 live keys in 2,048 slots and four-bucket chains, an insert fails when all eight slots of its chain are live. That is 2.0 to 2.3% of inserts in a model, each missing from every point around it.
+     - medium
+     - The insert waits while the oldest voxel can be evicted, and is dropped and counted only when nothing can be.
+     - ``drop``
+   * - DR-6
+     - A salt or table change stranded the stored keys under the old hash.
+     - The window holds 1,024 keys inserted with salt 0, and salt 0x2A5 is taken in an idle gap. Probes and evictions of the stored keys read other buckets, so the keys stay live for good (0 of 1,000 found in a model). A new table base or length fails the same way.
+     - high
+     - Such an update empties the window and reruns the hash clear, and the salt is loaded only then.
+     - ``reprogram``, repeated with a new salt by the change order
+   * - DR-7
+     - Neighbours outside the voxel grid aliased onto real voxels.
+     - With a grid of (176, 200, 10), neighbour (50, 80, 10) of voxel (50, 80, 9) has index 100,810, which is voxel (50, 81, 0). At x = 0 the offset -1 goes negative and corrupts ``[lo, hi]``.
+     - high
+     - In-grid flags per axis, neighbours outside the grid counted as misses without a probe, and ``[lo, hi]`` clamped to the grid.
+     - ``faces``
+   * - DR-8
+     - A registered incoming ready repeats or loses a transfer.
+     - The NoC takes address A0 at cycle t with ``axi_arready`` at 1. Registers that see the ready a cycle late still show A0 with ``axi_arvalid`` at t + 1, and a second burst for A0 is accepted. Dropping the valid instead breaks AXI when the ready was 0. ``pool_ready`` repeats or loses a point the same way.
+     - high
+     - An incoming ready steers the load enables of its own port's registers through one mux.
+     - ``random``, with the port protocol assertions
+   * - DR-9
+     - A reset of one domain alone left the two configuration copies apart.
+     - After ``rst_n`` alone in mid-traffic, the core's copy holds its defaults (a table length of 0) while the ring shows the programmed values, and a proposal taken in the first cycle after ``prop_ready`` rises leaves as 216 zero words. A ``ring_rst_n`` during a pending update can hand the core the defaults.
+     - high
+     - After ``rst_n`` the core requests a full transfer from the ring registers and keeps ``prop_ready`` low until the transfer and the hash clear are done. The crossing data come from a transfer register that ``ring_rst_n`` does not clear.
+     - ``reset_core``, ``reset_ring``
+   * - DR-10
+     - The kit's SRAM power differs from the stated estimate.
+     - The kit's Liberty files charge 1.345 pJ per clock edge, which is 3.0 mW per 256x128 macro and 5.9 mW per 64x64 macro at 1.067 GHz, against the stated 2.0 and 0.8 mW. The sign-off power setting for macros only adds to the Liberty figure.
+     - medium
+     - Run-time Liberty copies with only the clock energy scaled (0.877 and 0.157 pJ per edge), made by a committed script. IR results are marked as estimates.
+     - sign-off power and IR run, with the macro power in its run record
+   * - DR-11
+     - Retirement could read an accumulator before the last row's write.
+     - The last row of tag T reads the accumulator at cycle t and writes it at t + 1. With the read port free at t + 1, the oldest point T retires by reading in that cycle and gets the old value without its last row.
+     - medium
+     - A point retires no earlier than two cycles after its last row, or takes the forwarded write-back.
+     - ``retire``
+
+Cases found in the plan
+-----------------------
+
+Six more cases came up when the plan was read against concrete cases while the interface specification was written. Five were held for the plan and fixed in the interface specification, in the section named. The sixth is a limit of the design and stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 30 14 12
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - a
+     - A probe that tested the displaced count of every bucket it visited stopped at a middle bucket whose own count was 0, and missed a key stored two buckets past its home.
+     - Only the home bucket's count is tested. Later counts belong to other homes (Hash table).
+     - ``displaced``
+     - fixed
+   * - b
+     - No memory held the key of the oldest voxel, so its eviction could not find the hash slot to clear.
+     - Bucket word ``i`` keeps the back reference (bucket and slot) of window slot ``i`` (Hash table).
+     - ``workload``, ``drop``
+     - fixed
+   * - c
+     - A new frame written into the same buffer, with the same table base and length, never restarted the window, and proposals pooled the old frame's voxels.
+     - The ``RESTART`` bit of ``CONTROL`` (Updates).
+     - ``reprogram``
+     - fixed
+   * - d
+     - A table update with reads outstanding could load the new table while beats of the old one were still arriving, or wait for an idle port that never came.
+     - The update lets the accepted proposals leave, stops new reads, discards the outstanding beats, and then clears (Updates).
+     - ``reprogram``, with a long memory latency
+     - fixed
+   * - e
+     - A full chain dropped a younger proposal's voxel or not, depending on how long ``pool_ready`` held an older proposal.
+     - A full chain waits while a proposal is in flight, and drops only for the oldest waiting proposal with nothing in flight (Window rules).
+     - ``drop``, with ``pool_ready`` stalls
+     - fixed
+   * - f
+     - Voxels far outside a proposal's box but inside its linear index range can fill the window and leave out the box's own voxels. A box that spans 12 x-slabs of a 40,000-voxel scene has about 1,200 keys in range but only about 150 in the box.
+     - None in this design. ``OVERFLOWS`` counts every such proposal. Refilling only the box's voxels on overflow is the candidate fix, listed as open work.
+     - no run
+     - open
+
+What held
+---------
+
+The review found no fault in the memory organization (2,048 hash slots, 1,024 rows of 256 bits, 64 points of 32 channels at 16 bits), the six-cycle first-bucket-hit table, the one-cycle forwarding loop, the 64-tag window under a long ``pool_ready`` stall, the 256-cycle hash clear, or scan chains that each stay within one clock. The floorplan figures held as well: the core of about 271 x 169 um with its 236.6 um macro tier, 2.7 um between the keep-out's halo and the channel mouths, the pin counts per edge, the port budgets of 534, 489 and 394 ps, and the cell total of about 49,500.

@@ -1,0 +1,357 @@
+Design plan
+===========
+
+Taurage-RPE pools lidar voxel features over 3D proposals. Each proposal is divided into a 6x6x6 grid of points. For every point we look up the occupied voxels of its 3x3x3 neighbourhood in a hash table, read their feature rows from a window of 1,024 voxels, and reduce at most 16 rows by max or by distance-weighted sum into one 256-bit word. The block is flat, in ASAP7, at 1.067 GHz (``clk``, 937 ps), with about 50,000 cells and 20 SRAM macros.
+
+What is seen at the ports and registers is fixed by the interface specification, and this plan does not repeat it. From Sun et al., "Energy-Efficient FPGA Implementation of 3D K-Nearest Neighbor Search for LIDAR Localization and Mapping in Intelligent Vehicles", we take the linear voxel index (Eq. (4), Section III), the 3x3x3 search bound and the per-voxel cap (Section IV), and the ordering by index that lets one buffer serve many queries (Sections III and IV).
+
+Data flow
+---------
+
+Proposals enter on the west edge and pooled points leave on the east edge. The voxel table comes in over the AXI port on the north edge.
+
+- The grid generator computes the sine and cosine of the yaw, rotates the grid offsets and sends 216 points per proposal.
+- The quantizer gives every point its voxel, its fractions, the in-grid flags of its neighbours and the linear index of its own voxel. It also computes the proposal's index range ``[lo, hi]`` and holds the proposal until the refill unit starts it.
+- The probe unit walks the 27 neighbours of each point through the four hash banks and sends every hit (window slot and weight index) to the feature store.
+- The feature store reads the hit's row from the window and passes it to the aggregator.
+- The aggregator reduces up to 16 rows per point in the accumulator banks and retires points in order to the packer, which requantizes them onto ``pool_data``.
+- The refill unit reads the table, writes feature rows into the window, and inserts and evicts keys in the hash banks.
+- The ring node keeps configuration and status on ``ring_clk``, and the configuration synchronizer carries them across to ``clk``.
+
+Units
+-----
+
+Every module is in a file of its own. SRAMs, clock gates and synchronizers sit behind the wrappers ``rpe_sram_256x128``, ``rpe_rf_64x64``, ``rpe_clock_gate`` and ``rpe_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+     - Cells (estimate)
+   * - ``u_ring``
+     - ``rpe_ring``
+     - ring node, configuration and status registers, on ``ring_clk``
+     - 2,000
+   * - ``u_cfg``
+     - ``rpe_cfg_sync``
+     - configuration into ``clk``, status back
+     - 1,000
+   * - ``u_grid``
+     - ``rpe_grid_gen``
+     - sine and cosine of the yaw, rotated offsets, 216 points per proposal
+     - 6,000
+   * - ``u_quant``
+     - ``rpe_quantizer``
+     - voxel coordinates, fractions, linear base index, index range
+     - 3,000
+   * - ``u_probe``
+     - ``rpe_probe``
+     - four lanes, lane-to-bank arbiter, hash units, four hash banks
+     - 8,000
+   * - ``u_refill``
+     - ``rpe_refill``
+     - AXI reads, window slots, hash insert and evict, hash clear
+     - 5,000
+   * - ``u_feat``
+     - ``rpe_feature_store``
+     - eight feature banks, row arbiter, crossbar
+     - 3,000
+   * - ``u_agg``
+     - ``rpe_aggregator``
+     - ``AGG_LANES`` channel lanes, tag table, eight accumulator banks, retirement
+     - 20,000
+   * - ``u_pack``
+     - ``rpe_packer``
+     - requantized row to ``pool_*`` in point order
+     - 1,500
+
+The estimates add up to 49,500 cells. ``AGG_LANES`` in ``rpe_pkg`` is planned at 32 and may be 16. We count cells at the first synthesis and keep the setting that comes nearest 50,000.
+
+Probe pipeline
+--------------
+
+Points are numbered over all proposals, in proposal order and then grid order. Point ``p`` has the tag ``p mod 64`` and goes to lane ``p mod 4``, which walks its 27 neighbours in ascending neighbour number. A neighbour outside the grid is a miss and is never probed, because Eq. (4) would alias it onto a real voxel. A probe hashes the neighbour's index to a 10-bit bucket (``bucket[1:0]`` is the bank, ``bucket[9:2]`` the address) and follows the chain through at most four consecutive buckets. It ends as a miss at the home bucket when nothing matches and the home bucket's displaced count is zero.
+
+A first-bucket hit takes at most six cycles from the probe's start to the aggregator input. Both SRAM reads fall within the six cycles, so the crossbar gets no extra stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - bucket computed, bank granted, hash bank address registered
+   * - 1
+     - hash bank read
+   * - 2
+     - both slots compared, window slot and weight index registered
+   * - 3
+     - one hit of the four lanes granted, feature bank pair address registered
+   * - 4
+     - feature bank pair read (256 bits)
+   * - 5
+     - crossbar selects the pair, row registered
+   * - 6
+     - aggregator input
+
+Lane result windows and the cap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane starts one probe a cycle while its bank is granted, but a compare only returns two cycles later. Each lane therefore keeps an in-order result window of about four entries.
+
+- Results leave the window in ascending neighbour number.
+- A probe that continues to the next bucket of its chain squashes the younger probes of its point, and they are replayed behind it.
+- The cap counts hits as they leave the window. A lane therefore keeps exactly the first 16 occupied neighbours, whatever the bank grants and the refill traffic.
+- The 16th hit, or a hit on neighbour 26, carries the last-row flag. Any other point is closed by an end token after its last probe, which takes no feature read and no accumulator port.
+
+Rows of one point reach the aggregator in ascending neighbour number. Rows of points on different lanes interleave.
+
+Aggregator loop and retirement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The aggregator takes one row a cycle at 32 lanes and one row in two cycles at 16. A row carries its tag, weight index and operation. A channel lane multiplies the INT8 feature by the weight, or passes it on for max. The accumulator read returns a cycle later, and the sum or maximum is saturated to 16 bits, written back, and forwarded when the next row has the same tag. This accumulate, saturate and forward loop must close in one cycle, and it is the aggregator's main timing risk.
+
+The first row of a point writes without reading, which leaves one read slot per point for retirement. Points retire in number order through the 64-entry tag window, so the lanes never run more than 64 points ahead of retirement. A point retires no earlier than two cycles after its last row, or takes the forwarded write-back, because the 1R1W accumulator returns the old data when one address is read and written in the same cycle. A point with no rows retires as zeros.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Hash banks
+     - ``fakeram_256x128`` (1RW)
+     - 4
+     - 1,024 buckets of two slots (valid, key, window slot), with the displaced count and one back reference per word
+   * - Feature banks
+     - ``fakeram_256x128`` (1RW)
+     - 8
+     - 1,024 rows of 32 INT8 channels, as four bank pairs
+   * - Accumulator banks
+     - ``fakeregfile_64x64`` (1R1W)
+     - 8
+     - 64 points of 32 channels at 16 bits, bank ``b`` holding channels ``4b`` to ``4b+3``
+
+The bucket word and the placement of rows in bank pairs are given in the interface specification (Window and Hash table). Read data appear one cycle after the address. The kit's register file model has the wrong ports and its SRAM model ORs each write into the stored word, so the project keeps its own behavioural model of each macro for simulation. The kit gives these macros a typical view only. Their timing carries a 10% derate, and every figure that rests on them is an estimate.
+
+Window and refill
+-----------------
+
+The voxel table in memory is sorted by linear index, and proposals arrive sorted by ``lo``. Voxel ``v`` of the table goes to window slot ``v mod 1024``, so the window fills and frees in table order.
+
+- The refill unit reads one key beat and one feature burst per group of eight voxels. It writes each row into its slot and inserts the key into the first empty slot of its chain.
+- A key stored past its home bucket raises the home bucket's displaced count. Bucket word ``i`` also keeps the back reference of window slot ``i``, which tells the eviction where the oldest voxel's key lives.
+- An eviction clears the hash slot back to empty and lowers the count. Keys never move, so lanes probe while the refill unit works, and misses stay short after any number of window turnovers.
+- A proposal starts once every voxel up to its ``hi`` has been inserted or dropped, or the table is exhausted. The oldest voxel is evicted only when its key lies below every range still in use.
+- When the window is full and nothing can be evicted, only the oldest proposal, with nothing in flight, starts with what is present. A full chain makes its insert wait, and the voxel is dropped only when waiting cannot help.
+- An update first lets the accepted proposals leave and discards the outstanding reads. If it changes the table, it then empties the window and clears the hash banks in 256 cycles.
+
+The exact rules, with the counters that record overflows, drops, bad keys and AXI errors, are in the interface specification (Window rules and Updates).
+
+Register ring
+-------------
+
+The ring is an 8-bit daisy chain on ``ring_clk``. Frames are addressed by hop count, so a node needs no ID strap. The frame format and the registers are in the interface specification (Register ring). Address 0x0C is reserved for the hash salt of the change order.
+
+Configuration crosses into ``clk`` from a transfer register on the ring side. The transfer register is loaded at an update request and is not cleared by ``ring_rst_n``. A four-phase request and acknowledge over ``rpe_sync`` synchronizers carries it, and the core captures the data only when the synchronized request says so. The core takes an update only when it is idle. Status comes back the same way, continuously, and reaches the ring within 64 ``ring_clk`` cycles.
+
+Clocks and resets
+-----------------
+
+The design has two clock domains, ``clk`` at 937 ps and ``ring_clk`` at 10 ns, asynchronous to each other. There are no divided or generated clocks. The crossings keep a maximum delay bound, each exception with a written reason, and there are no blanket false paths or clock groups.
+
+Both resets are synchronized by two flip-flops in their own domain and act synchronously, because ASAP7 scan flops have no asynchronous reset. Only control state is reset, and wide data registers are not.
+
+- After ``rst_n``, the refill unit clears the four hash banks in 256 cycles and the core requests a full configuration transfer from the ring registers, which ``rst_n`` does not reset. ``prop_ready`` stays low until both are done.
+- After ``ring_rst_n`` alone, the ring registers return to their reset values and ``ring_dout_valid`` stays low during the reset. The core keeps its configuration, and traffic goes on.
+- No port accepts a transfer while the logic behind it is in reset.
+
+Clock gating
+------------
+
+Every register bank (a group of data registers loaded together, such as a pipeline stage's payload or a table row) sits behind an ``rpe_clock_gate``. The gate's enable is the bank's load enable and its test enable is ``scan_en``, so every gated clock runs during shift. Control flops may stay on ``clk``, and single bits are not gated. Synthesis maps each wrapper onto the kit's integrated clock gate, with ``scan_en`` on its scan enable pin.
+
+Scan
+----
+
+Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``.
+
+- Chains 0 to 14 hold the ``clk`` registers, balanced by length.
+- Chain 15 holds the ``ring_clk`` registers, so no chain changes clock.
+- No chain ends on a synchronizer's first stage. That flop samples an asynchronous input, and at the end of a chain it would drive an unresolved value onto a scan output.
+
+Flops are swapped for scan flops after the floorplan and the chains are stitched by location after the first global placement. In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is 1.
+
+Floorplan
+---------
+
+The outline is fixed at RTL freeze. Until then every figure in this section is the plan's estimate, and the flow computes the outline from the synthesized netlist.
+
+Outline
+~~~~~~~
+
+- Macro area is 12 x 16.72 x 84 + 8 x 8.36 x 28 = 16,853.8 + 1,872.6 = 18,726 um2.
+- With about 6,000 um2 of cells at synthesis and a starting utilization of 54% of cells and macros, the core is 24,726 / 0.54 = 45,790 um2.
+- At 1.6:1 the core is about 271 x 169 um, and the die about 274 x 171 um.
+
+Macro tier
+~~~~~~~~~~
+
+Two 84 um macros stacked would take 168 of the 169 um of core height, with no room left for margins or logic. The twelve 256x128 macros therefore form a single tier, flush with the south edge of the core.
+
+- They are placed as six facing pairs, MY then R0, with their pins toward a routing channel of about 6 um that holds no cells. A pair is 2 x 16.72 + 6 = 39.44 um wide, and the tier 236.6 um.
+- The four hash banks form the west group (two pairs, 78.9 um) and the eight feature banks the east group (four pairs, 157.8 um). The two groups meet back to back.
+- The eight accumulator banks are placed as four facing pairs in the north-east corner, each above the aggregator slice of its four channels.
+- Macro orientation is R0 or MY only.
+
+Keep-out
+~~~~~~~~
+
+The SoC's process and thermal monitor takes a 24 x 24 um keep-out, centred at 40% of the die width from the west edge and 60% of its height from the south. On the estimated die its centre is at (109.6, 102.6) um, so it spans x from 97.6 to 121.6 um and y from 90.6 to 114.6 um. A 2 um halo around it takes no cells. The keep-out has no rows and no M1 to M4 routing, and the rows and rails are cut there.
+
+We put the junction of the two macro groups at the keep-out's x (109.6 um), so the tier starts at x = 30.7 um and ends at 267.4 um, 5 um inside the east edge of the core. The keep-out then sits over the backs of the two macros at the junction. With its halo it clears the nearest channel mouths (86.9 to 92.9 um and 126.3 to 132.3 um) by 2.7 um on each side, and it lies 3.6 um above the top of the tier.
+
+Logic placement
+~~~~~~~~~~~~~~~
+
+Logic fills the band above the tier and flows from west to east.
+
+- The proposal port, grid generator and quantizer are in the west, with the 29 um strip left of the hash group.
+- The probe lanes and hash units are above the hash group's channels. This is also the change order's site.
+- The refill unit is north-centre, below the AXI pins.
+- The row arbiter and crossbar are above the feature group's channels. Their wires go around the keep-out on M1 to M4 and across it on M5 to M7.
+- The aggregator is in the east below the accumulator banks, and the packer is at the east edge.
+- The ring node and the reset synchronizers are in the south-west corner, beside their pins.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - West
+     - ``prop_*``
+     - 130
+     - M4, M6
+   * - East
+     - ``pool_*``
+     - 259
+     - M4, M6
+   * - North
+     - ``axi_*``
+     - 311
+     - M5, M7
+   * - South
+     - ``ring_*``, ``scan_*``, clocks and resets
+     - 55
+     - M5, M7
+
+The busiest edge is the east one, with 259 pins over 171 um, or one pin every 0.66 um. That is more than ten tracks apart on either layer.
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The power grid has M1 and M2 rails, straps on M5 and M6 that also run over the macros and reach their M4 power pins, sparse M7 straps that link them to M8, and top straps on M8 and M9. The supply pins of the block are on M9.
+
+Timing budgets
+--------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF. Uncertainty is 28 ps for setup and 8 ps for hold, with 5% OCV on cells and 10% on the macros. The period is 937 ps, one eighth of the LPDDR5X-8533 transfer rate that refills the window.
+
+Every input goes straight to a flop and every output comes from a flop. The block's share of a port path is the period less the outside budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside
+   * - Proposal input
+     - 375 ps
+     - 937 - 375 - 28 = 534 ps to the first flop
+   * - Pooled output
+     - 420 ps
+     - 937 - 420 - 28 = 489 ps from the last flop
+   * - AXI
+     - 515 ps
+     - 937 - 515 - 28 = 394 ps
+   * - Ring
+     - 4 ns
+     - 10,000 - 4,000 - 28 = 5,972 ps
+
+The incoming readies are the exception. ``pool_ready`` and ``axi_arready`` steer the load enables of their own port's registers through one mux level, because a ready that only reached a flop would repeat or lose a transfer. ``pool_ready`` fans out to 258 registers within 489 ps and ``axi_arready`` to 49 within 394 ps, which leaves room for a buffer tree of a few levels. The outgoing readies (``prop_ready``, ``axi_rready``) are registered, so those ports have a two-entry skid buffer.
+
+An SRAM read takes 218 ps typical, or 240 ps with the derate. It is followed by at most one compare or one 4:1 select, and the wire out of the tier, before a register. Elsewhere we aim at about 20 gate levels per cycle.
+
+Power and IR drop
+-----------------
+
+Static IR drop must stay within 3% per rail at the workload's activity. At the TT supply of 0.70 V that is 21 mV.
+
+The SRAM power estimate is 2.0 mW per 256x128 macro and 0.8 mW per 64x64 macro at full rate, or 12 x 2.0 + 8 x 0.8 = 30.4 mW for the block. The kit's Liberty files charge 1.345 pJ per clock edge, which at 1.067 GHz gives 3.0 mW per 256x128 macro and 5.9 mW per 64x64 macro (two clock pins), or 83.2 mW in all. The sign-off power setting for macros can only add to the Liberty figure, not lower it.
+
+The flow and sign-off therefore read run-time copies of the two macro Liberty files, in which only the clock energy is scaled, to 0.877 pJ per edge for the 256x128 macro and 0.157 pJ per edge for the 64x64 macro. A committed script writes these copies into the build folder. IR results rest on these figures and on typical-only macro views, so they are estimates.
+
+SLVT cells may make up at most 35% of the cells.
+
+Change order
+------------
+
+After sign-off, a programmable salt will be added. It comes from a new ring register and is XORed into the bucket index in every hash unit, the refill unit's included. A salt that changed while keys are stored would strand them under the old hash. A salt update is therefore taken like a table change, in which the window empties and the hash clear runs, and the hash units load the salt only during that clear.
+
+We provide for it now.
+
+- Ring address 0x0C is reserved and reads 0.
+- The hash units sit beside the hash banks.
+- Spare cells are placed near the hash units, the refill controller and the ring registers.
+
+The change is an ECO on the frozen routed database, at the same limits, with the outline, pins and macro placement unchanged. Its record gives the instances changed and the WNS before and after.
+
+Verification plan
+-----------------
+
+The reference model follows the interface specification bit for bit and produces the expected words of every test case. The self-checking testbench compares every pooled word with the model, exactly once and in order, checks the handshake and AXI address rules on every port, and reads the five status counters at the end of each run. Stalls on ``pool_ready``, ``axi_arready`` and ``axi_rvalid`` and the memory latency are set per run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - sustained traffic after more than ten window turnovers, 16 rows per point, mixed operations, the throughput figure and the activity for power
+   * - ``random``
+     - random proposals, weights and shift over a random table, with stalls on all three ports under the port protocol assertions
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic, quiet ports during the reset, and a proposal in the first cycle after it ends
+   * - ``reset_ring``
+     - ``ring_rst_n`` alone in mid-traffic, traffic unchanged, registers back at their reset values, then a new update taken
+   * - ``displaced``
+     - a displaced neighbour before the 16th hit under heavy refill traffic, and a key two buckets past its home
+   * - ``overlap``
+     - two overlapping proposals back to back under ``pool_ready`` stalls, with no overflow counted
+   * - ``drop``
+     - a clustered table that fills a chain, the drop counter, and a full chain while an older proposal is stalled
+   * - ``reprogram``
+     - a new table by update between proposals, and a new frame in the same buffer by restart, with a long memory latency
+   * - ``faces``
+     - proposals on every face and corner of the grid, with neighbours outside it
+   * - ``retire``
+     - points whose last row is followed at once by their retirement, points with one row and with none
+   * - ``errors``
+     - error responses on key and feature beats, and bad keys, with their counters
+
+The workload run reports ``proposal_cycles`` (steady state, per proposal) and ``agg_lanes``. The limit is ``proposal_cycles * agg_lanes / 32`` of at most 3,600.
+
+The sign-off run covers the testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings, timing, IR drop, DRC and LVS. The project's own scripts are planned for the rest:
+
+- a scan shift simulation through every chain
+- a short four-state simulation of reset, in which no control output may be unknown after reset
+- a check of the placed design and the flow settings against the floorplan and scan targets (utilization, keep-out, pin sides and layers, macro orientation, chains, routing layers)
+- the SLVT share of cells
