@@ -56,6 +56,8 @@
   "bench": {
     "top": "rpe_tb",
     "files": [
+      "tb/rpe_tb_pkg.sv",
+      "tb/rpe_tb_memory.sv",
       "tb/rpe_tb.sv"
     ],
     "inc": [],
@@ -65,7 +67,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=random +seed=1 +pool_stall=30 +arready_stall=30 +rvalid_stall=30 +ring_gap=25",
+      "+test=reset_core +seed=2 +pool_stall=20 +arready_stall=20 +rvalid_stall=20",
+      "+test=reset_ring +seed=3 +pool_stall=10 +ring_gap=40",
+      "+test=displaced +seed=4 +arready_stall=10 +rvalid_stall=10",
+      "+test=overlap +seed=5 +pool_stall=60",
+      "+test=drop +seed=6 +pool_stall=50",
+      "+test=reprogram +seed=7 +latency=200 +rvalid_stall=20",
+      "+test=faces +seed=8 +ring_gap=20",
+      "+test=retire +seed=9",
+      "+test=errors +seed=10 +arready_stall=25 +rvalid_stall=25 +latency=5"
     ]
   },
   "spec": "doc/interface.rst",

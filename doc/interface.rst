@@ -390,7 +390,7 @@ Proposals accepted before ``prop_ready`` falls use the old configuration, and pr
 Resets
 ------
 
-Both resets are asserted and released asynchronously, synchronized in their own domain by two flip-flops, and act synchronously. Hold each for at least four cycles of its clock.
+Both resets are asserted and released asynchronously, synchronized in their own domain by two flip-flops, and act synchronously. Hold each for at least four cycles of its clock. The logic leaves a reset on the third edge of its clock after the pin rises, and a port can transfer from that edge on.
 
 ``rst_n`` alone:
 
