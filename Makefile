@@ -1,0 +1,99 @@
+TOP := rpe
+BUILD ?= build/flow
+STAMPS := $(BUILD)/stamps
+THREADS := 4
+
+# RTL
+# The package comes first. The behavioural clock gate of the RTL is replaced by
+# flow/rpe_clock_gate.sv, which instantiates the kit's integrated clock gate.
+RTL_DIR ?= rtl
+RTL_FILES ?= $(wildcard $(RTL_DIR)/*_pkg.sv) $(sort $(filter-out %_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
+GATE_RTL := $(shell grep -l -E '^\s*module\s+rpe_clock_gate\b' $(RTL_FILES) /dev/null)
+SYNTH_RTL := $(filter-out $(GATE_RTL),$(RTL_FILES)) flow/rpe_clock_gate.sv
+ifneq ($(words $(GATE_RTL)) $(shell cat $(GATE_RTL) /dev/null | grep -c -E '^\s*module\b'),1 1)
+$(error rpe_clock_gate must stand alone in one RTL file, found in '$(GATE_RTL)')
+endif
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+THRESHOLDS := RVT LVT
+SLOW_LIBS := $(foreach vt,$(THRESHOLDS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+MACROS := fakeram_256x128 fakeregfile_64x64
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(patsubst %VT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef,$(THRESHOLDS))
+MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+# DFFHQx4 has no scan twin, so flip-flops map to DFFHQN, which the layout swaps for SDFH.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# STAGE RESULTS
+NETLIST := $(BUILD)/synth/$(TOP)_synth.v
+SOURCES := $(BUILD)/synth/rtl
+ORFS_HOME := $(BUILD)/orfs
+RESULTS := $(ORFS_HOME)/results/asap7/$(TOP)/base
+REPORTS := $(ORFS_HOME)/reports/asap7/$(TOP)/base
+DEF_DIR := $(BUILD)/def
+FLOORPLAN_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+PLACED_DEF := $(DEF_DIR)/3_3_place_gp.def
+PLACED_NETLIST := $(BUILD)/3_3_place_gp.v
+PICTURE := $(BUILD)/$(TOP)_placed.png
+
+.PHONY: all synth floorplan place picture equivalence early check-floorplan clean FORCE
+all: place picture check-floorplan
+
+synth: $(NETLIST)
+floorplan: $(BUILD)/floorplan.done
+place: $(BUILD)/place.done
+picture: $(PICTURE)
+check-floorplan: $(BUILD)/check_floorplan.log
+
+# HASH STAMPS
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
+# so a stage is redone when the content of its inputs changes, not their dates.
+hash_of = $(shell cat $(1) | sha256sum | cut -c1-64)
+define stamp
+	@mkdir -p $(@D)
+	@echo "$(call hash_of,$(1)) $(2)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+SYNTH_INPUTS = $(SYNTH_RTL) $(GATE_RTL) constraints/rpe_func.sdc tools/synth.tcl tools/flow.mk
+FLOORPLAN_INPUTS = $(NETLIST) constraints/rpe_func.sdc flow/config.mk \
+  $(addprefix flow/,plan.tcl outline.tcl scan_swap.tcl pins.tcl macro_place.tcl keepout.tcl tapcell.tcl pdn.tcl)
+PLACE_INPUTS = $(DEF_DIR)/2_4_floorplan_pdn.def constraints/rpe_func.sdc flow/config.mk \
+  $(addprefix flow/,scan_stitch.tcl scan_enable_tree.tcl clear_blockages.tcl global_place_post.tcl check_place.tcl)
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(THREADS))
+$(STAMPS)/floorplan.hash: $(NETLIST) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(THRESHOLDS) $(DONT_USE))
+$(STAMPS)/place.hash: $(BUILD)/floorplan.done FORCE
+	$(call stamp,$(PLACE_INPUTS),$(THRESHOLDS) $(DONT_USE))
+$(STAMPS)/picture.hash: $(BUILD)/place.done FORCE
+	$(call stamp,$(PLACED_DEF) flow/picture.tcl,)
+$(STAMPS)/check_floorplan.hash: $(BUILD)/place.done FORCE
+	$(call stamp,$(PLACED_DEF) scripts/check_floorplan.tcl flow/config.mk,)
+
+# The tool commands, and which tool runs each step: tools/flow.mk, tools/README.rst
+include tools/flow.mk
+
+clean:
+	rm -rf $(BUILD)/synth $(ORFS_HOME) $(DEF_DIR) $(STAMPS) $(BUILD)/*.done $(BUILD)/*.log $(PICTURE)
+
+# PICTURE
+$(PICTURE): $(STAMPS)/picture.hash
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(CURDIR)/$@ openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	@ls -l $@
+
+# FLOORPLAN AND SCAN TARGETS
+$(BUILD)/check_floorplan.log: $(STAMPS)/check_floorplan.hash
+	CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $@.tmp
+	@mv $@.tmp $@
+
+# CONSTRAINTS AND TAPS BEFORE ROUTING
+early: $(BUILD)/place.done
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)

@@ -1,0 +1,41 @@
+# DESIGN
+export DESIGN_NAME = rpe
+export DESIGN_NICKNAME = rpe
+export PLATFORM = asap7
+export RPE_FLOW = $(RPE_ROOT)/flow
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step, and is only copied in here.
+export SYNTH_NETLIST_FILES = $(RPE_NETLIST)
+export SDC_FILE = $(RPE_ROOT)/constraints/rpe_func.sdc
+# The flow times scan_en free, so that shift paths get their hold repair too.
+export RPE_SCAN_FREE = 1
+export ASAP7_USE_VT ?= RVT LVT
+
+# CORNERS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# The outline comes from the netlist's area in the first hook.
+export PRE_FLOORPLAN_TCL = $(RPE_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(RPE_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(RPE_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(RPE_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export PRE_TAPCELL_TCL = $(RPE_FLOW)/keepout.tcl
+export TAPCELL_TCL = $(RPE_FLOW)/tapcell.tcl
+export PDN_TCL = $(RPE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RPE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RPE_FLOW)/global_place_post.tcl
+export PLACE_DENSITY = 0.60
