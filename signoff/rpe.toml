@@ -15,6 +15,51 @@ sdc = ["constraints/rpe_func.sdc"]
 name = "shift"
 sdc = ["constraints/rpe_shift.sdc"]
 
+# PORT BUDGETS OF THE PROJECT
+# Scan ports: a budget of a third of the period in func mode, where scan_en is held at 0,
+# and a quarter of the 10 ns period in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.31]
+output_ns = [0.0, 0.31]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "prop_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "pool_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = "ring_d*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
