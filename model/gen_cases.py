@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
+import itertools
 import random
 import sys
 import tempfile
@@ -322,7 +324,7 @@ def case_random():
     for x in range(grid.x):
         density = 0.03 + 0.6 * x / (grid.x - 1)
         keys += [grid.index(x, y, z) for y in range(grid.y) for z in range(grid.z) if rng.random() < density]
-    case = Case("random", "+seed=1 +pool_stall=30 +arready_stall=30 +rvalid_stall=30",
+    case = Case("random", "+seed=1 +pool_stall=30 +arready_stall=30 +rvalid_stall=30 +ring_gap=25",
                 "Random proposals on a sparse-to-dense table, back-pressure on all three ports.")
     placement = case.memory.place(keys, random_rows(rng, len(keys)))
 
@@ -363,8 +365,9 @@ def case_reset_core():
     grid = Grid(100, 16, 16)
     keys = [grid.index(x, y, z) for x in range(40) for y in range(16) for z in range(16)
             if rng.random() < 0.3]
-    case = Case("reset_core", "+seed=3 +rvalid_stall=10",
-                "Core reset in mid-traffic, a proposal offered in the first cycle after it.")
+    case = Case("reset_core", "+seed=2 +pool_stall=20 +arready_stall=20 +rvalid_stall=20",
+                "Core reset in mid-traffic, a proposal offered in the first cycle after it, then an update "
+                "queued behind the configuration request of a second reset.")
     placement = case.memory.place(keys, random_rows(rng, len(keys)))
     case.begin()
     case.configure(placement, grid, random_weights(rng, 0, 3), shift=1)
@@ -384,7 +387,17 @@ def case_reset_core():
     case.send(batch([3.5, 8.5, 20.5, 34.5]))
     case.drain()
     case.expect(model.STATUS, 1)
-    case.finish(proposals=4, overflows=0, drops=0, axi_errors=0, bad_keys=0)
+    case.expect(model.PROPOSALS, 4)
+
+    # The ring write of UPDATE lands while the core still fetches its configuration after the
+    # reset, so it is queued behind that request.
+    case.comment("update queued behind the configuration request of a second reset")
+    case.reset_core()
+    case.update()
+    case.send(batch([12.5, 26.5]))
+    case.drain()
+    case.expect(model.STATUS, 1)
+    case.finish(proposals=2, overflows=0, drops=0, axi_errors=0, bad_keys=0)
     return case
 
 
@@ -394,7 +407,7 @@ def case_reset_ring():
     grid = Grid(120, 20, 12)
     keys = [grid.index(x, y, z) for x in range(40) for y in range(20) for z in range(12)
             if rng.random() < 0.3]
-    case = Case("reset_ring", "+seed=4 +pool_stall=10",
+    case = Case("reset_ring", "+seed=3 +pool_stall=10 +ring_gap=40",
                 "Ring reset in mid-traffic, then the registers rewritten with new weights.")
     placement = case.memory.place(keys, random_rows(rng, len(keys)))
     case.begin()
@@ -452,7 +465,7 @@ def near(home, spread=3):
 def case_displaced():
     rng = random.Random(5005)
     grid = Grid(64, 32, 32)     # x slab of 1,024 voxels, so home = (y * 32 + z) ^ x
-    case = Case("displaced", "+seed=5",
+    case = Case("displaced", "+seed=4 +arready_stall=10 +rvalid_stall=10",
                 "Displaced keys: neighbour 15 in the bucket after its home, and a key two buckets past home.")
     target = proposal((16.5, 16.5, 16.5), (24.0, 24.0, 24.0), op=1)
     lo, hi = model.index_range(target, grid)
@@ -530,7 +543,7 @@ def case_displaced():
 def case_overlap():
     rng = random.Random(6006)
     grid = Grid(64, 16, 16)
-    case = Case("overlap", "+seed=6 +pool_stall=50",
+    case = Case("overlap", "+seed=5 +pool_stall=60",
                 "Two overlapping proposals that fit alone, then a proposal that overflows the window.")
     size = (4.0, 4.0, 4.0)
     first = proposal((8.5, 8.0, 8.0), size, op=1)
@@ -584,7 +597,7 @@ def case_overlap():
 def case_drop():
     rng = random.Random(7007)
     grid = Grid(64, 32, 32)     # home = (y * 32 + z) ^ x
-    case = Case("drop", "+seed=7 +pool_stall=70",
+    case = Case("drop", "+seed=6 +pool_stall=50",
                 "Full chains: an insert that waits for an older stalled proposal, and inserts that are dropped.")
     older = proposal((10.5, 16.5, 16.5), (10.0, 4.0, 4.0), op=1)
     younger = proposal((22.5, 16.5, 16.5), (4.0, 4.0, 4.0), op=0)
@@ -650,9 +663,11 @@ def case_reprogram():
         return [grid.index(x, y, z) for x in range(x_stop) for y in range(16) for z in range(16)
                 if rng.random() < density]
 
-    case = Case("reprogram", "+seed=8 +latency=200",
+    case = Case("reprogram", "+seed=7 +latency=200 +rvalid_stall=20",
                 "Table moved by an update with reads outstanding, then a new frame in the same buffer.")
-    keys_a = table(26, 0.15)
+    # Table A runs well past the window of its last proposal, so the window is full and
+    # reads are held when the update comes.
+    keys_a = table(56, 0.15)
     keys_b = table(30, 0.12)
     place_a = case.memory.place(keys_a, random_rows(rng, len(keys_a)))
     place_b = case.memory.place(keys_b, random_rows(rng, len(keys_b)))
@@ -670,6 +685,8 @@ def case_reprogram():
     case.update()
     case.comment("table A, then table B while proposal 2 runs")
     results = case.send(batch([5.5, 12.5, 21.5]))
+    require(len(keys_a) - bisect.bisect_left(keys_a, results[2].lo) > model.WINDOW_SLOTS + 64,
+            "table A ends inside the window of its last proposal")
     case.wait_words(2 * model.POINTS + 1)
     case.write(model.KEY_BASE, place_b.key_base)
     case.write(model.FEATURE_BASE, place_b.feature_base)
@@ -707,17 +724,36 @@ def alias_hits(result, item, grid):
     return count
 
 
+def unclamped_hi(item, grid):
+    """hi of a proposal whose upper voxel bounds are not clamped to the grid."""
+    a, b, c, d, e = model.step_terms(item)
+
+    def high(centre, first, second):
+        return ((centre + 5 * abs(first) + 5 * abs(second)) >> 12) + 1
+
+    return (high(item.cx, a, c) * grid.y + high(item.cy, b, d)) * grid.z + high(item.cz << 4, e, 0)
+
+
 def case_faces():
     rng = random.Random(9009)
     grid = Grid(176, 200, 10)
-    case = Case("faces", "+seed=9 +arready_stall=20",
-                "Proposals on every face and corner of the default grid, with aliasing voxels occupied.")
+    case = Case("faces", "+seed=8 +ring_gap=20",
+                "Proposals on every face and corner of the default grid, with aliasing voxels occupied, "
+                "and ranges clamped at the far faces next to a full window.")
     size = (4.0, 4.0, 4.0)
     centres = [(0.0, 100.5, 5.5), (176.0, 100.5, 5.5), (88.5, 0.0, 5.5), (88.5, 200.0, 5.5),
                (88.5, 100.5, 0.0), (50.5, 80.5, 9.5)]
     centres += [(x, y, z) for x in (0.0, 176.0) for y in (0.0, 200.0) for z in (0.0, 10.0)]
     proposals = [proposal(centre, size, yaw=rng.choice((0, 0, rng.randrange(32768))), op=index % 2)
                  for index, centre in enumerate(centres)]
+
+    # Ranges that end well past the far y and z faces. Each is filled to just under the
+    # window, and the voxels past its clamped hi are occupied, so a range whose upper bound
+    # missed the clamp would overflow.
+    clamped = [(proposal((120.5, 196.0, 5.5), (2.0, 30.0, 4.0), op=1), 1000),
+               (proposal((140.5, 197.5, 3.5), (34.0, 2.0, 4.0), yaw=8192, op=0), 1000),
+               (proposal((155.5, 100.5, 9.0), (4.0, 4.0, 16.0), yaw=rng.randrange(32768), op=1), 1020)]
+    proposals += [item for item, _ in clamped]
     proposals.sort(key=lambda item: model.index_range(item, grid))
 
     # Real neighbours at random, plus every in-grid voxel that an unchecked index would alias to.
@@ -736,6 +772,28 @@ def case_faces():
     dr7 = grid.index(50, 81, 0)
     require(dr7 in traps, "the (50, 80, 10) alias is not occupied")
     keys = thin_out({dr7}, traps | optional, grid, proposals)
+
+    # Fillers are runs of consecutive indices, whose homes differ, and they are topped up
+    # until no optional key is lost to a full chain.
+    neighbourhood = {item.index for listed in map(point_neighbours, proposals, [grid] * len(proposals))
+                     for point in listed for item in point}
+    filler = set()
+    for _ in range(5):
+        for item, target in clamped:
+            lo, hi = model.index_range(item, grid)
+            taken = neighbourhood | set(keys)
+            spare = (index for index in range(lo, hi + 1) if index not in taken)
+            filler |= set(itertools.islice(spare, target - keys_between(keys, lo, hi)))
+            filler |= set(range(hi + 1, unclamped_hi(item, grid) + 1))
+        optional = set(keys) - filler
+        keys = thin_out({dr7} | filler, optional, grid, proposals)
+        if set(keys) >= optional:
+            break
+    for item, target in clamped:
+        lo, hi = model.index_range(item, grid)
+        require(keys_between(keys, lo, hi) <= model.WINDOW_SLOTS - 4, "clamped range too full")
+        require(keys_between(keys, lo, unclamped_hi(item, grid)) >= model.WINDOW_SLOTS + 3,
+                "an unclamped range would not overflow")
     placement = case.memory.place(keys, random_rows(rng, len(keys)))
 
     case.begin()
@@ -758,7 +816,7 @@ def case_faces():
 def case_retire():
     rng = random.Random(10010)
     grid = Grid(80, 30, 30)
-    case = Case("retire", "+seed=10",
+    case = Case("retire", "+seed=9",
                 "Points with one row, no rows, and a capped 16th row, with pool_ready always high.")
     proposals = [proposal((20.5, 15.0, 15.0), (24.0, 24.0, 24.0), op=0),
                  proposal((60.5, 15.0, 15.0), (24.0, 24.0, 24.0), op=1)]
@@ -804,14 +862,15 @@ def case_retire():
 def case_errors():
     rng = random.Random(11011)
     grid = Grid(32, 16, 16)
-    case = Case("errors", "+seed=11 +rvalid_stall=20",
-                "Error responses on a key beat and on feature beats, and bad keys at the end of the table.")
+    case = Case("errors", "+seed=10 +arready_stall=25 +rvalid_stall=25 +latency=5",
+                "Error responses on a key beat and on feature beats, and bad keys at the end of a table "
+                "larger than the window.")
     proposals = [proposal((3.5, 8.0, 8.0), (4.0, 4.0, 4.0), op=1),
                  proposal((7.5, 8.0, 8.0), (4.0, 4.0, 4.0), op=0),
                  proposal((11.5, 8.0, 8.0), (4.0, 4.0, 4.0), op=1)]
     points = [point_neighbours(item, grid) for item in proposals]
     keys = [grid.index(x, y, z) for x in range(14) for y in range(16) for z in range(16)
-            if rng.random() < 0.2]
+            if rng.random() < 0.4]
     last_hi = model.index_range(proposals[-1], grid)[1]
     require(keys[-1] < last_hi, "last proposal does not cover the table")
 
@@ -819,7 +878,6 @@ def case_errors():
     empty = sorted({item.index for point in points[2] for item in point} - set(keys))
     bad = [0x0100_0000 | empty[len(empty) // 3], 0x8000_0000 | empty[2 * len(empty) // 3], 0xFFFF_FFFF]
     table = keys + bad
-    require(len(table) < model.WINDOW_SLOTS, "errors table larger than the window")
     placement = case.memory.place(table, random_rows(rng, len(table)))
 
     # A key beat under the middle proposal, and a feature beat under each proposal.
@@ -846,6 +904,10 @@ def case_errors():
     case.drain()
     results = case.session.results
     case.finish(proposals=3, overflows=0, drops=0, axi_errors=1 + len(features), bad_keys=3)
+
+    # The window runs past failed voxels, whose empty slots are freed as they become the oldest.
+    require(min(features + [8 * group]) < len(table) - model.WINDOW_SLOTS,
+            "the window never passes a failed voxel")
     row_of = dict(zip(table, case.memory.rows[placement.first:]))
     config = case.session.config
     failed = {keys[voxel] for voxel in features} | set(keys[8 * group:8 * group + 8])

@@ -13,6 +13,7 @@ module rpe_tb;
   localparam int RING_TIMEOUT = 400;      // ring_clk cycles for a frame to come back
   localparam int FRAME_BUDGET = 600;      // ring_clk cycles for one frame, gaps included
   localparam longint PROPOSAL_BUDGET = 20000;
+  localparam longint STEADY_CYCLES = 3600;  // per proposal, scaled to 32 aggregator lanes
   localparam longint STALL_LIMIT = 100000;
 
   typedef enum {
@@ -558,6 +559,7 @@ module rpe_tb;
     logic [31:0] value;
     longint first;
     longint intervals;
+    longint proposal_cycles;
 
     if (send_queue.size() != 0 || accepted.size() != 0)
       fail($sformatf("end: %0d proposals unsent and %0d words missing", send_queue.size(),
@@ -583,9 +585,13 @@ module rpe_tb;
       intervals = finished_index.size() - first - 1;
       if (first < 0 || intervals < 1)
         fail($sformatf("fewer than two proposals finished from proposal %0d on", measure_from));
-      $display("FIGURE proposal_cycles %0d",
-               (finished_cycle[finished_index.size() - 1] - finished_cycle[first] + intervals / 2) / intervals);
+      proposal_cycles = (finished_cycle[finished_index.size() - 1] - finished_cycle[first] + intervals / 2)
+                        / intervals;
+      $display("FIGURE proposal_cycles %0d", proposal_cycles);
       $display("FIGURE agg_lanes %0d", rpe_pkg::AGG_LANES);
+      if (proposal_cycles * rpe_pkg::AGG_LANES > STEADY_CYCLES * 32)
+        fail($sformatf("%0d cycles a proposal at %0d aggregator lanes, more than %0d at 32 lanes",
+                       proposal_cycles, rpe_pkg::AGG_LANES, STEADY_CYCLES));
     end
 
     finished = 1;
