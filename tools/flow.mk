@@ -14,7 +14,7 @@ $(NETLIST): $(STAMPS)/synth.hash
 	@start=$$(date +%s); \
 	SYNTH_OUT=$(@D) SYNTH_NETLIST=$@ SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
 	SYNTH_RTL='$(addprefix $(SOURCES)/,$(notdir $(SYNTH_RTL)))' \
-	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' \
 	SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SYNTH_SDC=constraints/rpe_func.sdc \
 	SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH) tools/synth.tcl 2>&1 | tee $(@D)/synth.log; \
@@ -41,9 +41,9 @@ $(BUILD)/place.done: $(STAMPS)/place.hash
 	@start=$$(date +%s); \
 	$(ORFS) $(PLACE_STEPS:%=do-%) && \
 	$(foreach step,$(PLACE_STEPS),$(call export_def,$(step)) && ) \
-	ODB_FILE=$(RESULTS)/3_3_place_gp.odb VERILOG_FILE=$(CURDIR)/$(PLACED_NETLIST) \
+	ODB_FILE=$(PLACED_ODB) VERILOG_FILE=$(CURDIR)/$(PLACED_NETLIST) \
 	  $(PNR) -exit flow/write_netlist.tcl > $(BUILD)/write_netlist.log 2>&1 && \
-	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
+	CHECK_ODB=$(PLACED_ODB) CHECK_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
 	CHECK_SDC=constraints/rpe_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) RPE_SCAN_FREE=1 \
 	  $(PNR) -exit flow/check_place.tcl 2>&1 | tee $(BUILD)/check_place.log && \
 	echo "place $$(( $$(date +%s) - start )) s" >> $(BUILD)/times.txt
