@@ -23,7 +23,7 @@ module rpe_aggregator
 
   localparam int BANKS = 8;
   localparam int BANK_CHANNELS = 4;
-  localparam int BEAT_BANKS = AGG_LANES / BANK_CHANNELS;   // banks written by one beat
+  localparam int BEAT_BANKS = AGG_LANES / BANK_CHANNELS;   // banks written by one beat, one control copy each
   localparam int POINTS = 2 ** TAG_BITS;
   localparam logic LAST_HALF = 1'(AGG_CYCLES - 1);
 
@@ -56,7 +56,7 @@ module rpe_aggregator
   logic [TAG_BITS-1:0] s2_tag;
   logic                s2_first;
   logic                s2_op;
-  logic                s2_loop;
+  logic [BEAT_BANKS-1:0] s2_loop;            // one copy per bank of lanes
 
   assign s0_valid = row_valid | second_half;
   assign s0_half = second_half;
@@ -69,9 +69,11 @@ module rpe_aggregator
   assign s0_read = s0_valid & !s0_first;
 
   // ROW PAYLOAD (S0 TO S1)
-  logic                  row_clk;
-  logic [CHANNELS*8-1:0] feature_register;
-  logic [7:0]            weight_register;
+  // The weight and the loop forward are held once per bank of four lanes, so that each copy
+  // drives only its own lanes and the multiply and the accumulate loop wait for no wide fan-out.
+  logic                       row_clk;
+  logic [CHANNELS*8-1:0]      feature_register;
+  logic [BEAT_BANKS-1:0][7:0] weight_register;
 
   rpe_clock_gate u_row_gate (
     .clk         (clk),
@@ -82,7 +84,12 @@ module rpe_aggregator
 
   always_ff @(posedge row_clk) begin
     feature_register <= row.features;
-    weight_register <= row.op ? weights[row.weight_index] : 8'd1;
+  end
+
+  for (genvar copy = 0; copy < BEAT_BANKS; copy++) begin : g_weight
+    always_ff @(posedge row_clk) begin
+      weight_register[copy] <= row.op ? weights[row.weight_index] : 8'd1;
+    end
   end
 
   // BEAT PAYLOAD (S0 TO S1)
@@ -148,14 +155,16 @@ module rpe_aggregator
     end
 
     // Back-to-back beats always belong to different halves, so S2 never forwards to itself
-    assign s2_loop = 1'b0;
+    assign s2_loop = '0;
   end else begin : g_one_beat
     assign second_half = 1'b0;
     assign s1_half = 1'b0;
     assign s2_half = 1'b0;
 
     always_ff @(posedge stage_clk) begin
-      s2_loop <= s2_valid & (s2_tag == s1_tag);
+      for (int copy = 0; copy < BEAT_BANKS; copy++) begin
+        s2_loop[copy] <= s2_valid & (s2_tag == s1_tag);
+      end
     end
   end
 
@@ -190,10 +199,10 @@ module rpe_aggregator
       .stage_clk    (stage_clk),
       .result_clk   (result_clk),
       .feature      (feature),
-      .weight       (weight_register),
+      .weight       (weight_register[BANK]),
       .read_sum     (read_sum),
       .read_forward (s1_forward),
-      .loop_forward (s2_loop),
+      .loop_forward (s2_loop[BANK]),
       .first        (s2_first),
       .op           (s2_op),
       .sum          (lane_sum[lane])

@@ -26,6 +26,8 @@ module rpe_feature_store
 
   localparam int QUEUE_DEPTH = 2;
   localparam int PAIRS = 4;
+  localparam int SLICES = 8;              // crossbar slices of four channels
+  localparam int SLICE_BITS = 256 / SLICES;
   localparam int END_STAGES = 3;          // same depth as the row path
 
   typedef struct packed {
@@ -41,11 +43,6 @@ module rpe_feature_store
     logic [1:0] pair;
     row_meta_t  meta;
   } read_stage_t;
-
-  typedef struct packed {
-    logic [1:0] pair;
-    row_meta_t  meta;
-  } select_stage_t;
 
   // HIT QUEUES
   logic [LANES-1:0] head_valid;
@@ -206,9 +203,12 @@ module rpe_feature_store
   end
 
   // SELECT STAGE (CYCLE 4 TO 5)
-  logic          select_valid;
-  select_stage_t select_stage;
-  logic          select_clk;
+  // The pair select is held one-hot in a copy per slice of the row, so each copy can sit beside
+  // the 32 row bits that it steers and no select wire spans the feature tier.
+  logic                         select_valid;
+  row_meta_t                    select_meta;
+  logic [SLICES-1:0][PAIRS-1:0] slice_select;
+  logic                         select_clk;
 
   rpe_clock_gate u_select_gate (
     .clk         (clk),
@@ -218,8 +218,13 @@ module rpe_feature_store
   );
 
   always_ff @(posedge select_clk) begin
-    select_stage.pair <= read_stage.pair;
-    select_stage.meta <= read_stage.meta;
+    select_meta <= read_stage.meta;
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_select
+    always_ff @(posedge select_clk) begin
+      slice_select[slice] <= PAIRS'(1) << read_stage.pair;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -231,7 +236,18 @@ module rpe_feature_store
   end
 
   // CROSSBAR AND ROW REGISTER (CYCLE 5 TO 6)
-  logic row_clk;
+  logic [255:0] crossbar;
+  logic         row_clk;
+
+  always_comb begin
+    crossbar = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        crossbar[slice*SLICE_BITS +: SLICE_BITS] = crossbar[slice*SLICE_BITS +: SLICE_BITS]
+          | (pair_data[pair][slice*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{slice_select[slice][pair]}});
+      end
+    end
+  end
 
   rpe_clock_gate u_row_gate (
     .clk         (clk),
@@ -241,12 +257,12 @@ module rpe_feature_store
   );
 
   always_ff @(posedge row_clk) begin
-    row.tag <= select_stage.meta.tag;
-    row.weight_index <= select_stage.meta.weight_index;
-    row.op <= select_stage.meta.op;
-    row.last_row <= select_stage.meta.last_row;
-    row.last_point <= select_stage.meta.last_point;
-    row.features <= pair_data[select_stage.pair];
+    row.tag <= select_meta.tag;
+    row.weight_index <= select_meta.weight_index;
+    row.op <= select_meta.op;
+    row.last_row <= select_meta.last_row;
+    row.last_point <= select_meta.last_point;
+    row.features <= crossbar;
   end
 
   always_ff @(posedge clk) begin
