@@ -17,8 +17,13 @@ endif
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-THRESHOLDS := RVT LVT
-SLOW_LIBS := $(foreach vt,$(THRESHOLDS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+# Synthesis maps to RVT and LVT only. The layout's repair may also take SLVT on late paths,
+# and the placement check holds SLVT to at most 35% of the cells.
+SYNTH_THRESHOLDS := RVT LVT
+THRESHOLDS := $(SYNTH_THRESHOLDS) SLVT
+slow_libs = $(foreach vt,$(1),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+SYNTH_LIBS := $(call slow_libs,$(SYNTH_THRESHOLDS))
+SLOW_LIBS := $(call slow_libs,$(THRESHOLDS))
 MACROS := fakeram_256x128 fakeregfile_64x64
 MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -35,10 +40,12 @@ RESULTS := $(ORFS_HOME)/results/asap7/$(TOP)/base
 REPORTS := $(ORFS_HOME)/reports/asap7/$(TOP)/base
 DEF_DIR := $(BUILD)/def
 FLOORPLAN_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
-PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
-PLACED_DEF := $(DEF_DIR)/3_3_place_gp.def
-PLACED_NETLIST := $(BUILD)/3_3_place_gp.v
+PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+PLACED_ODB := $(RESULTS)/3_5_place_dp.odb
+PLACED_DEF := $(DEF_DIR)/3_5_place_dp.def
+PLACED_NETLIST := $(BUILD)/3_5_place_dp.v
 PICTURE := $(BUILD)/$(TOP)_placed.png
+PICTURE_SMALL := $(BUILD)/$(TOP)_placed_small.png
 
 .PHONY: all synth floorplan place picture equivalence early check-floorplan clean FORCE
 all: place picture check-floorplan
@@ -63,16 +70,17 @@ SYNTH_INPUTS = $(SYNTH_RTL) $(GATE_RTL) constraints/rpe_func.sdc tools/synth.tcl
 FLOORPLAN_INPUTS = $(NETLIST) constraints/rpe_func.sdc flow/config.mk \
   $(addprefix flow/,plan.tcl outline.tcl scan_swap.tcl pins.tcl macro_place.tcl keepout.tcl tapcell.tcl pdn.tcl)
 PLACE_INPUTS = $(DEF_DIR)/2_4_floorplan_pdn.def constraints/rpe_func.sdc flow/config.mk \
-  $(addprefix flow/,scan_stitch.tcl scan_enable_tree.tcl clear_blockages.tcl global_place_post.tcl check_place.tcl)
+  $(addprefix flow/,scan_stitch.tcl scan_enable_tree.tcl clear_blockages.tcl global_place_post.tcl check_place.tcl \
+  resize_post.tcl detail_place_post.tcl report_timing.tcl)
 
 $(STAMPS)/synth.hash: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(THREADS))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE) $(THREADS))
 $(STAMPS)/floorplan.hash: $(NETLIST) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(THRESHOLDS) $(DONT_USE))
 $(STAMPS)/place.hash: $(BUILD)/floorplan.done FORCE
 	$(call stamp,$(PLACE_INPUTS),$(THRESHOLDS) $(DONT_USE))
 $(STAMPS)/picture.hash: $(BUILD)/place.done FORCE
-	$(call stamp,$(PLACED_DEF) flow/picture.tcl,)
+	$(call stamp,$(PLACED_DEF) flow/picture.tcl scripts/shrink_png.py,)
 $(STAMPS)/check_floorplan.hash: $(BUILD)/place.done FORCE
 	$(call stamp,$(PLACED_DEF) scripts/check_floorplan.tcl flow/config.mk,)
 
@@ -80,13 +88,14 @@ $(STAMPS)/check_floorplan.hash: $(BUILD)/place.done FORCE
 include tools/flow.mk
 
 clean:
-	rm -rf $(BUILD)/synth $(ORFS_HOME) $(DEF_DIR) $(STAMPS) $(BUILD)/*.done $(BUILD)/*.log $(PICTURE)
+	rm -rf $(BUILD)/synth $(ORFS_HOME) $(DEF_DIR) $(STAMPS) $(BUILD)/*.done $(BUILD)/*.log $(PICTURE) $(PICTURE_SMALL)
 
 # PICTURE
 $(PICTURE): $(STAMPS)/picture.hash
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(CURDIR)/$@ openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	@ls -l $@
+	python3 scripts/shrink_png.py $@ $(PICTURE_SMALL) 2
+	@ls -l $@ $(PICTURE_SMALL)
 
 # FLOORPLAN AND SCAN TARGETS
 $(BUILD)/check_floorplan.log: $(STAMPS)/check_floorplan.hash

@@ -93,6 +93,24 @@ foreach net {VDD VSS} {
   }
 }
 
+# THRESHOLD MIX
+# SLVT cells may make up at most 35% of the standard cells, taps left out.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
+puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt_cells $logic_cells $slvt_share]
+if {$slvt_share > 35.0} {
+  rpe_fail [format "SLVT cells are %.1f%% of the cells, above 35%%" $slvt_share]
+}
+
 # TIMING AT PLACEMENT
 report_worst_slack -max -digits 1
 report_tns -digits 1

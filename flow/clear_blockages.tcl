@@ -1,7 +1,8 @@
-# CELLS OFF THE BLOCKAGES
-# Global placement spreads cells over placement blockages as if they were free. Each cell
-# left on the keep-out, its halo or a channel is moved to the nearest spot beside it that is
-# inside the core and clear of every blockage and macro. Legalization later finds its row.
+# CELLS OFF THE BLOCKAGES AND MACROS
+# Global placement spreads cells over placement blockages as if they were free, and leaves
+# cells that macro pins pull in on the macros themselves. Each cell left on the keep-out, its
+# halo, a channel or a macro is moved to the nearest spot beside it that is inside the core and
+# clear of every blockage and macro, so that repair times it where legalization will put it.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set blocked {}
@@ -32,7 +33,7 @@ foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-  if {![rpe_hits $x0 $y0 $x1 $y1 $blocked]} continue
+  if {![rpe_hits $x0 $y0 $x1 $y1 $obstacles]} continue
   set width [expr {$x1 - $x0}]
   set height [expr {$y1 - $y0}]
   set spots {}

@@ -39,3 +39,5 @@ export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RPE_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(RPE_FLOW)/global_place_post.tcl
 export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(RPE_FLOW)/resize_post.tcl
+export POST_DETAIL_PLACE_TCL = $(RPE_FLOW)/detail_place_post.tcl
