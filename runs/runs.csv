@@ -1,0 +1,9 @@
+run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,notes
+placement_timing_0,2026-12-20,4736928,3_3_place_gp,-487.3,-35368.5,21.3,n/a,n/a,6978.6,44828,committed flow; check on a legalized copy; hold at SS only; worst path crossbar select
+placement_timing_1,2026-12-20,"4736928 with resizing, setup repair and detailed placement",3_5_place_dp,-471.1,-32975.2,5.9,n/a,n/a,6991.7,44714,worst path crossbar select to u_feat.row
+placement_timing_2,2026-12-20,run 1 with select copy per bank and weight and loop copies per bank of lanes,3_5_place_dp,-18.0,-100.9,6.3,n/a,n/a,6925.5,44030,worst path aggregator multiply
+placement_timing_3,2026-12-20,run 2 with SLVT in the layout,3_5_place_dp,-593.9,-55276.9,4.6,n/a,n/a,6947.6,44770,SLVT 5.9%; worst path select copy to u_feat.row; -562.6 ps already before legalization
+placement_timing_4,2026-12-20,run 3 with select copy per slice of the row,3_5_place_dp,-548.7,-4620.0,1.5,n/a,n/a,6946.1,44895,SLVT 8.3%; +43.8 ps before legalization; max move 90.1 um
+placement_timing_5,2026-12-20,run 4 with setup repair without cell moves,3_5_place_dp,-548.7,-4620.0,1.5,n/a,n/a,6946.1,44895,no change; taken back
+placement_timing_6,2026-12-20,run 4 with cells moved off the macros after global placement,3_5_place_dp,53.3,0.0,1.5,n/a,n/a,6929.1,44689,final; SLVT 7.9%; max move 17.0 um; clean make all 2 min 26 s
+placement_timing_7,2026-12-20,run 6 without SLVT,3_5_place_dp,24.9,0.0,6.0,n/a,n/a,6899.3,43854,comparison only
