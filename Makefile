@@ -47,7 +47,7 @@ PLACED_NETLIST := $(BUILD)/3_5_place_dp.v
 PICTURE := $(BUILD)/$(TOP)_placed.png
 PICTURE_SMALL := $(BUILD)/$(TOP)_placed_small.png
 
-.PHONY: all synth floorplan place picture equivalence early check-floorplan clean FORCE
+.PHONY: all synth floorplan place picture equivalence early check-floorplan ci clean FORCE
 all: place picture check-floorplan
 
 synth: $(NETLIST)
@@ -106,3 +106,10 @@ $(BUILD)/check_floorplan.log: $(STAMPS)/check_floorplan.hash
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 early: $(BUILD)/place.done
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# CONTINUOUS INTEGRATION
+# Function checks of the sign-off, then the layout through placement and its checks.
+ci:
+	python3 model/gen_cases.py --check
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) place check-floorplan equivalence early
