@@ -1,7 +1,9 @@
 # FLOORPLAN TARGETS
 set ::rpe_utilization 0.54       ;# cells and macros over the core
-set ::rpe_aspect 1.6             ;# core width over height
-set ::rpe_margin_x 1.512         ;# die edge to core, 28 sites
+set ::rpe_aspect 1.6             ;# width over height, of the core and of the die
+# The margins keep the aspect ratio, so the die is 1.6:1 like the core: 64 sites of
+# 54 nm are 1.6 times eight rows of 270 nm.
+set ::rpe_margin_x 3.456         ;# die edge to core, 64 sites
 set ::rpe_margin_y 2.16          ;# die edge to core, 8 rows
 # Macros snap to the 48 nm M4 pitch in y, so the core spans whole multiples of eight rows
 # (2.16 um) and the tiers can sit flush with its south and north edges.

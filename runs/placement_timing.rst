@@ -188,3 +188,8 @@ Not done
 - Clocks are ideal. Clock tree, routing and extraction are not part of this record, and hold is repaired only after the tree.
 - An equivalence proof between the committed RTL and the final RTL did not finish. It ended without an answer after its 25-minute budget, so the cycle-by-cycle logs above are the only evidence that the RTL change left the behaviour alone.
 - Run 7 was run once. The placement was not redrawn with other seeds, so the margins above are for one placement.
+
+Outline correction (run 8)
+--------------------------
+
+The core was 1.6:1 but equal margins of 1.512 um and 2.16 um made the die 272.646 x 172.800 um, or 1.578:1. The margins now keep the ratio (64 sites in x, eight rows in y), so the die is 276.534 x 172.800 um at 1.600:1 with the core unchanged at 269.622 x 168.480 um, and the floorplan check tests the die's ratio as well as the core's. The placement moved with the outline and setup WNS came out at +28.6 ps (TNS 0, hold +19.1 ps with ideal clocks, SLVT 5.7% of cells). This run is the one the README quotes and ``runs/placement_timing.png`` shows.

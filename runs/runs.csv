@@ -7,3 +7,4 @@ placement_timing_4,2026-12-20,run 3 with select copy per slice of the row,3_5_pl
 placement_timing_5,2026-12-20,run 4 with setup repair without cell moves,3_5_place_dp,-548.7,-4620.0,1.5,n/a,n/a,6946.1,44895,no change; taken back
 placement_timing_6,2026-12-20,run 4 with cells moved off the macros after global placement,3_5_place_dp,53.3,0.0,1.5,n/a,n/a,6929.1,44689,final; SLVT 7.9%; max move 17.0 um; clean make all 2 min 26 s
 placement_timing_7,2026-12-20,run 6 without SLVT,3_5_place_dp,24.9,0.0,6.0,n/a,n/a,6899.3,43854,comparison only
+placement_timing_8,2026-12-20,"7c58d68 with die margins of 64 sites",3_5_place_dp,28.6,0.0,19.1,n/a,n/a,6924.6,44734,die 276.534 x 172.800 um (1.600:1); SLVT 5.7%; make place 2 min 35 s

@@ -81,8 +81,10 @@ check [expr {$utilization >= $target_utilization - 0.02 && $utilization <= $targ
   utilization [format "%.1f%% of the core (start %.0f%%, placed design up to %.0f%%)" \
   [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * ($target_utilization + $utilization_growth)}]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-check [expr {abs($aspect - $target_aspect) < 0.01}] outline [format "core %.3f x %.3f um (%.3f:1), die %.3f x %.3f um" \
-  [um [$core dx]] [um [$core dy]] $aspect [um [$die dx]] [um [$die dy]]]
+set die_aspect [expr {double([$die dx]) / [$die dy]}]
+check [expr {abs($aspect - $target_aspect) < 0.01 && abs($die_aspect - $target_aspect) < 0.01}] outline \
+  [format "core %.3f x %.3f um (%.3f:1), die %.3f x %.3f um (%.3f:1)" \
+  [um [$core dx]] [um [$core dy]] $aspect [um [$die dx]] [um [$die dy]] $die_aspect]
 
 # KEEP-OUT
 lassign $keepout_share share_x share_y
