@@ -77,15 +77,17 @@ module rpe_packer
 
   always_ff @(posedge output_clk) begin
     pool_data <= skid_valid ? skid_data : scaled;
-    pool_last <= skid_valid ? skid_last : retired.last_point;
   end
 
+  // pool_last is a control output, so it is reset and falls with pool_valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pool_valid <= 1'b0;
+      pool_last <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (output_load) pool_valid <= incoming;
+      if (output_load) pool_last <= incoming & (skid_valid ? skid_last : retired.last_point);
       skid_valid <= output_load ? 1'b0 : (skid_valid | retired_valid);
     end
   end
