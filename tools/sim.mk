@@ -1,0 +1,103 @@
+# SIMULATION
+# Neither target builds its netlist, so a missing one fails instead of starting the flow.
+# The routed netlist is taken with SIM_NETLIST=$(FINAL_NETLIST).
+SIM := poppy
+SIM_NETLIST ?= $(PLACED_NETLIST)
+SIM_DIR ?= $(BUILD)/sim
+SIM_STITCH_REPORT ?= $(REPORTS)/scan_chains.txt
+SIM_TIMEOUT := 600
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := $(MACROS:%=tb/macros/%.v)
+SIM_CELLS = $(SIM_DIR)/kit_cells.v
+# RESET_LAST_AS_DATA=1 checks pool_last only while pool_valid is high
+RESET_LAST_AS_DATA ?=
+RESET_ARGS = $(if $(RESET_LAST_AS_DATA),+last_as_data)
+
+.PHONY: scan-sim reset-sim sim-faults
+
+run_sim = timeout $(SIM_TIMEOUT) $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
+run_gates = $(run_sim) $(1) $(SIM_NETLIST) $(SIM_CELLS) $(MACRO_MODELS) -nospecify
+
+# log, line that only a passing run prints: sets result to the failure, or to nothing
+define sim_result
+	case $$status in \
+	  0) if grep -q '$(2)' $(1); then result=; else result="no verdict in $(1)"; fi ;; \
+	  124) result="time-out after $(SIM_TIMEOUT) s, $(1)" ;; \
+	  *) result="$$(grep -m1 -E '^FAIL|error|FATAL' $(1) || echo "exit $$status"), $(1)" ;; \
+	esac
+endef
+
+define sim_inputs
+	@test -s $(SIM_NETLIST) || { echo "$(1): FAIL: no netlist $(SIM_NETLIST)"; exit 1; }
+	@mkdir -p $(SIM_DIR)/$(2)
+	@python3 scripts/kit_cells.py $(KIT_MODELS) $(SIM_CELLS) > $(SIM_DIR)/kit_cells.log 2>&1 || \
+	  { echo "$(1): FAIL: cell models, $(SIM_DIR)/kit_cells.log"; exit 1; }
+endef
+
+# SCAN SHIFT
+# Chain lengths and inversions come from the netlist; the stitching report is compared where
+# it exists.
+scan-sim:
+	$(call sim_inputs,scan-sim,scan)
+	@start=$$(date +%s); log=$(SIM_DIR)/scan/chains.log; \
+	python3 scripts/scan_chains.py $(SIM_NETLIST) --cells $(KIT_MODELS) --macros $(MACRO_MODELS) \
+	  --table $(SIM_DIR)/scan/chains.txt \
+	  $(if $(wildcard $(SIM_STITCH_REPORT)),--stitch-report $(SIM_STITCH_REPORT)) > $$log 2>&1 || \
+	  { echo "scan-sim: FAIL: $$(grep -m1 '^scan_chains: ' $$log || tail -1 $$log), $$log"; exit 1; }; \
+	log=$(SIM_DIR)/scan/sim.log; \
+	$(call run_gates,tb/rpe_scan_tb.sv) --top rpe_scan_tb +chains=$(SIM_DIR)/scan/chains.txt > $$log 2>&1; \
+	status=$$?; $(call sim_result,$$log,SCAN SHIFT PASSED); \
+	[ -z "$$result" ] || { echo "scan-sim: FAIL: $$result"; exit 1; }; \
+	echo "scan-sim: PASS: $$(sed -n 's/^scan_chains: PASS: //p' $(SIM_DIR)/scan/chains.log) of $(SIM_NETLIST)" \
+	  "shifted at their traced lengths and inversions$(if $(wildcard $(SIM_STITCH_REPORT)),, (no stitching report))" \
+	  "($$(( $$(date +%s) - start )) s)"
+
+# RESETS
+reset-sim:
+	$(call sim_inputs,reset-sim,reset)
+	@start=$$(date +%s); log=$(SIM_DIR)/reset/rtl.log; \
+	$(run_sim) tb/rpe_reset_tb.sv $(RTL_FILES) $(MACRO_MODELS) --top rpe_reset_tb $(RESET_ARGS) > $$log 2>&1; \
+	status=$$?; $(call sim_result,$$log,RESET PASSED); rtl=$$result; \
+	log=$(SIM_DIR)/reset/netlist.log; \
+	$(call run_gates,tb/rpe_reset_tb.sv) --top rpe_reset_tb $(RESET_ARGS) > $$log 2>&1; \
+	status=$$?; $(call sim_result,$$log,RESET PASSED); \
+	if [ -n "$$rtl$$result" ]; then \
+	  echo "reset-sim: FAIL: $${rtl:+RTL: $$rtl}$${rtl:+$${result:+; }}$${result:+netlist: $$result}"; exit 1; \
+	fi; \
+	echo "reset-sim: PASS: RTL and $(SIM_NETLIST), $$(sed -n 's/^RESET PASSED: //p' $$log)" \
+	  "($$(( $$(date +%s) - start )) s)"
+
+# PLANTED FAULTS
+# Each copy carries one fault that its check must report. The reset faults are judged with
+# pool_last as data, so that they are the only cause of the failure.
+FAULT_DIR = $(SIM_DIR)/faults
+FAULT_NETLIST = $(FAULT_DIR)/$(1).v
+inject = python3 scripts/inject_fault.py --cells $(KIT_MODELS) $(MACRO_MODELS:%=--macro %)
+
+# name, target, variables, text that the failing run must show
+define fault_case
+	@$(MAKE) --no-print-directory $(2) SIM_DIR=$(FAULT_DIR)/$(1) $(3) > $(FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+	verdict=$$(grep -E '^(scan|reset)-sim' $(FAULT_DIR)/$(1).log | tail -1); \
+	if [ $$status -ne 0 ] && grep -rq '$(4)' $(FAULT_DIR)/$(1).log $(FAULT_DIR)/$(1); then \
+	  echo "sim-faults: $(1) caught: $$verdict"; \
+	else \
+	  echo "sim-faults: FAIL: $(1) not caught: $$verdict"; exit 1; \
+	fi
+endef
+
+sim-faults:
+	@test -s $(SIM_NETLIST) || { echo "sim-faults: FAIL: no netlist $(SIM_NETLIST)"; exit 1; }
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/rtl
+	@$(inject) $(SIM_NETLIST) $(call FAULT_NETLIST,si_swapped) swap-si 3:100 3:300
+	@$(inject) $(SIM_NETLIST) $(call FAULT_NETLIST,si_tied) tie SDFH SI 0
+	@$(inject) $(SIM_NETLIST) $(call FAULT_NETLIST,gate_se_tied) tie ICG SE 0
+	@$(inject) $(SIM_NETLIST) $(call FAULT_NETLIST,pool_valid_held) hold pool_valid
+	@cp $(RTL_FILES) $(FAULT_DIR)/rtl/
+	@python3 scripts/inject_fault.py rtl/rpe_grid_gen.sv $(FAULT_DIR)/rtl/rpe_grid_gen.sv \
+	  drop-line "prop_ready <= 1'b0;"
+	$(call fault_case,si_swapped,scan-sim,SIM_NETLIST=$(call FAULT_NETLIST,si_swapped) SIM_STITCH_REPORT=,is on no chain)
+	$(call fault_case,si_tied,scan-sim,SIM_NETLIST=$(call FAULT_NETLIST,si_tied) SIM_STITCH_REPORT=,constant net)
+	$(call fault_case,gate_se_tied,scan-sim,SIM_NETLIST=$(call FAULT_NETLIST,gate_se_tied),SCAN SHIFT FAILED)
+	$(call fault_case,pool_valid_held,reset-sim,SIM_NETLIST=$(call FAULT_NETLIST,pool_valid_held) RESET_LAST_AS_DATA=1,pool_valid unknown)
+	$(call fault_case,prop_ready_reset_dropped,reset-sim,RTL_DIR=$(FAULT_DIR)/rtl RESET_LAST_AS_DATA=1,core reset edge [0-9]*: prop_ready [1x])
+	@echo "sim-faults: PASS: every planted fault was caught"
