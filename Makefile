@@ -86,6 +86,7 @@ $(STAMPS)/check_floorplan.hash: $(BUILD)/place.done FORCE
 
 # The tool commands, and which tool runs each step: tools/flow.mk, tools/README.rst
 include tools/flow.mk
+include tools/sim.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(ORFS_HOME) $(DEF_DIR) $(STAMPS) $(BUILD)/*.done $(BUILD)/*.log $(PICTURE) $(PICTURE_SMALL)
