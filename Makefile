@@ -86,6 +86,7 @@ $(STAMPS)/check_floorplan.hash: $(BUILD)/place.done FORCE
 
 # The tool commands, and which tool runs each step: tools/flow.mk, tools/README.rst
 include tools/flow.mk
+include tools/backend.mk
 include tools/sim.mk
 
 clean:

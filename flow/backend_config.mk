@@ -1,0 +1,32 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CLOCK TREE
+# Timing repair after the tree runs in the last hook, once the constraints have been read
+# again with the tree in place. The step no longer has SDC_FILE, so the path comes as RPE_SDC.
+# Margins are in ps, the unit of the SDC.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL = $(RPE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(RPE_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RPE_SDC = $(RPE_ROOT)/constraints/rpe_func.sdc
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(RPE_FLOW)/global_route_post.tcl
+
+# DETAILED ROUTE
+# Signals stay on M1 to M7, and M8 and M9 carry supply only.
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1 -drc_report_iter_step 10
+
+# FILL
+# Filler cells only, one pair for each threshold in use: decap cells placed after routing can
+# break spacing to the wires. The platform appends the decap cells of every further threshold,
+# which override stops.
+override export FILL_CELLS = $(foreach vt,$(patsubst %VT,%,$(ASAP7_USE_VT)),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(RPE_FLOW)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(RPE_FLOW)/final_post.tcl
+# Neither memory has a layout, so both stay empty cells in the GDS.
+export GDS_ALLOW_EMPTY = fake.*
