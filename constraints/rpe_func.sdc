@@ -73,6 +73,11 @@ set_output_delay {*}$ring_edge -min 0 [get_ports scan_out[15]]
 if {$scan_free} {
   set_input_delay {*}$core_edge -max 310 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+  # Only the layout flow reads this branch. scan_en is timed on clk here to give the shift
+  # paths their hold repair, but it changes only between modes, so its setup into the
+  # ring_clk flip-flops is not a crossing to repair. Sign-off holds it by case analysis in
+  # func and times it on the 10 ns clocks in shift.
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # CLOCK DOMAIN CROSSINGS
