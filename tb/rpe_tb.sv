@@ -130,6 +130,7 @@ module rpe_tb;
   logic held_last = 0;
   int finished_index[$];
   longint finished_cycle[$];
+  realtime finished_ns[$];
   int measure_from = -1;
 
   // RING
@@ -263,6 +264,7 @@ module rpe_tb;
         if (point == POINTS) begin
           finished_index.push_back(accepted.pop_front());
           finished_cycle.push_back(cycle);
+          finished_ns.push_back($realtime);
           point = 0;
         end
       end
@@ -589,6 +591,8 @@ module rpe_tb;
                         / intervals;
       $display("FIGURE proposal_cycles %0d", proposal_cycles);
       $display("FIGURE agg_lanes %0d", rpe_pkg::AGG_LANES);
+      $display("FIGURE steady_from_ns %0d", longint'(finished_ns[first]));
+      $display("FIGURE steady_to_ns %0d", longint'(finished_ns[finished_index.size() - 1]));
       if (proposal_cycles * rpe_pkg::AGG_LANES > STEADY_CYCLES * 32)
         fail($sformatf("%0d cycles a proposal at %0d aggregator lanes, more than %0d at 32 lanes",
                        proposal_cycles, rpe_pkg::AGG_LANES, STEADY_CYCLES));
