@@ -88,6 +88,7 @@ $(STAMPS)/check_floorplan.hash: $(BUILD)/place.done FORCE
 include tools/flow.mk
 include tools/backend.mk
 include tools/sim.mk
+include mk/signoff.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(ORFS_HOME) $(DEF_DIR) $(STAMPS) $(BUILD)/*.done $(BUILD)/*.log $(PICTURE) $(PICTURE_SMALL)

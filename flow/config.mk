@@ -14,7 +14,9 @@ export ASAP7_USE_VT ?= RVT LVT
 
 # CORNERS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
+# The memories' Liberty comes from run-time copies with the clock energy of the stated SRAM
+# power (scripts/scale_macro_power.py, make macro-libs); their timing tables are the kit's.
+export ADDITIONAL_LIBS = $(RPE_ROOT)/build/lib/fakeram_256x128.lib $(RPE_ROOT)/build/lib/fakeregfile_64x64.lib
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,0 +1,51 @@
+# MACRO POWER VIEWS
+# The kit's macro Liberty charges far more clock energy than the SRAM budget allows, and the
+# sign-off can only add to it. The flow and the sign-off read these copies instead.
+POWER_LIB_DIR ?= build/lib
+POWER_LIBS := $(MACROS:%=$(POWER_LIB_DIR)/%.lib)
+
+.PHONY: macro-libs bump-sources signoff
+macro-libs: $(POWER_LIBS)
+
+$(POWER_LIBS) &: scripts/scale_macro_power.py $(MACRO_LIBS)
+	python3 scripts/scale_macro_power.py --kit $(LIB_DIR) --out $(POWER_LIB_DIR)
+
+# The layout reads the copies from the floorplan on, and the early sign-off times with them.
+$(STAMPS)/floorplan.hash: | $(POWER_LIBS)
+early: | $(POWER_LIBS)
+
+# BUMP SOURCES
+# Feed points of the supply bumps on the top straps, for the IR check. The fragment is
+# committed, and the sign-off target fails if the final layout's straps no longer give it.
+BUMP_SOURCES := signoff/$(TOP)_bumps.toml
+
+bump-sources: $(BUILD)/final.done
+	python3 scripts/bump_sources.py $(FINAL_DEF) --out $(BUMP_SOURCES)
+
+# SIGN-OFF
+# The layout is built first. Every check after it runs even when an earlier one fails, so that
+# one run shows all that is open, and each failure is noted in a list. The target passes only
+# if that list stays empty and the verdict is SIGNOFF PASS: an open verdict exits 0 from the
+# sign-off, but it is no sign-off.
+SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_FAILED := $(SIGNOFF_OUT).failed
+SIGNOFF_ARGS ?=
+verdict_of = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null || echo none
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(BUILD),build/flow)
+$(error the sign-off configuration reads the layout under build/flow, not $(BUILD))
+endif
+endif
+
+signoff: $(BUILD)/final.done $(POWER_LIBS)
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_OUT)/report.json
+	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
+	python3 scripts/bump_sources.py $(FINAL_DEF) --check $(BUMP_SOURCES) || echo bump-sources >> $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
+	@verdict=$$($(call verdict_of,$(SIGNOFF_OUT)/report.json)); echo "sign-off verdict: $$verdict"; \
+	  [ "$$verdict" = PASS ] || echo "verdict $$verdict" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-sim || echo scan-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory reset-sim || echo reset-sim >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
+	@echo "make signoff: every part passed"
