@@ -9,7 +9,9 @@ export PRE_CTS_TCL = $(RPE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(RPE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export RPE_SDC = $(RPE_ROOT)/constraints/rpe_func.sdc
-export HOLD_SLACK_MARGIN = 10
+# The first sign-off run found a 1 ps hold miss at FF on a scan input with a 10 ps margin,
+# because the repair's wire estimate differs from extraction, so the margin is 20 ps.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # GLOBAL ROUTE

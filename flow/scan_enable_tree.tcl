@@ -28,9 +28,10 @@ proc rpe_split {block buffer net fanout} {
     set column [lsort -integer -index 1 [lrange $placed $start [expr {$start + $per_strip - 1}]]]
     for {set first 0} {$first < [llength $column]} {incr first $fanout} {
       set group [lrange $column $first [expr {$first + $fanout - 1}]]
-      set name scan_en_tree_[incr ::rpe_tree_count]
-      set leaf [odb::dbNet_create $block $name]
-      set inst [odb::dbInst_create $block $buffer $name]
+      # Buffer and net take different names, because a netlist reader may refuse one name for both
+      set index [incr ::rpe_tree_count]
+      set leaf [odb::dbNet_create $block scan_en_tree_$index]
+      set inst [odb::dbInst_create $block $buffer scan_en_buf_$index]
       set sum_x 0
       set sum_y 0
       foreach entry $group {

@@ -1,4 +1,4 @@
-include = "signoff/rpe.limits.toml"
+include = ["signoff/rpe.limits.toml", "signoff/rpe_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -61,13 +61,24 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
 # MACROS
+# The Liberty copies carry the clock energy of the stated SRAM power (make macro-libs)
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
+lib = { slow = "build/lib/fakeram_256x128.lib", typical = "build/lib/fakeram_256x128.lib", fast = "build/lib/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+lib = { slow = "build/lib/fakeregfile_64x64.lib", typical = "build/lib/fakeregfile_64x64.lib", fast = "build/lib/fakeregfile_64x64.lib" }
+
+# POWER
+# The workload's steady state, over which its throughput is measured
+[power]
+mode = "func"
+workload = "test=workload,seed=1"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 
 # SCAN
 [[inserted]]
@@ -76,20 +87,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
-reason = "every read is a whole 32-byte beat, so the byte offset within a beat is always zero"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
-reason = "bursts are one key beat or up to eight feature beats of a group, so the length never exceeds eight beats"
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, synchronized by two flip-flops in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.request", "u_cfg.acknowledge", "u_cfg.fetch", "u_cfg.settle_count[6]", "u_cfg.status_request", "u_cfg.status_acknowledge"]
+reason = "single-bit toggle handshake levels of the configuration and status transfers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.transfer_config", "u_cfg.transfer_restart"]
+reason = "the ring-side transfer register holds still while a request is up, and clk captures it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.snapshot"]
+reason = "the core-side status snapshot holds still while its request is up, and ring_clk captures it only on the synchronized request"
