@@ -114,5 +114,6 @@ early: $(BUILD)/place.done
 # Function checks of the sign-off, then the layout through placement and its checks.
 ci:
 	python3 model/gen_cases.py --check
+	$(MAKE) macro-libs
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place check-floorplan equivalence early
