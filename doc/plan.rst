@@ -159,7 +159,7 @@ Register ring
 
 The ring is an 8-bit daisy chain on ``ring_clk``. Frames are addressed by hop count, so a node needs no ID strap. The frame format and the registers are in the interface specification (Register ring). Address 0x0C is reserved for the hash salt of the change order.
 
-Configuration crosses into ``clk`` from a transfer register on the ring side. The transfer register is loaded at an update request and is not cleared by ``ring_rst_n``. A four-phase request and acknowledge over ``rpe_sync`` synchronizers carries it, and the core captures the data only when the synchronized request says so. The core takes an update only when it is idle. Status comes back the same way, continuously, and reaches the ring within 64 ``ring_clk`` cycles.
+Configuration crosses into ``clk`` from a transfer register on the ring side. The transfer register is loaded at an update request and is not cleared by ``ring_rst_n``. A toggle request and acknowledge over ``rpe_sync`` synchronizers carries it, and the core captures the data only when the synchronized request says so. The core takes an update only when it is idle. Status comes back the same way, continuously, and reaches the ring within 64 ``ring_clk`` cycles.
 
 Clocks and resets
 -----------------
@@ -199,6 +199,15 @@ Outline
 - Macro area is 12 x 16.72 x 84 + 8 x 8.36 x 28 = 16,853.8 + 1,872.6 = 18,726 um2.
 - With about 6,000 um2 of cells at synthesis and a starting utilization of 54% of cells and macros, the core is 24,726 / 0.54 = 45,790 um2.
 - At 1.6:1 the core is about 271 x 169 um, and the die about 274 x 171 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 13e1f2b, and the outline is fixed with it. From then on an RTL change needs a reason from a report, a review or a failing test.
+
+- Synthesis gives 5,887 um2 of cells, which with the 18,726 um2 of macros is 54.2% of the core.
+- The core is 269.622 x 168.480 um (45,426 um2) and the die 276.534 x 172.800 um (47,785 um2), both 1.6:1. The core's margins are 64 sites in x and eight rows in y.
+- The keep-out's centre is at (110.6, 103.7) um on this die.
 
 Macro tier
 ~~~~~~~~~~
