@@ -8,3 +8,5 @@ placement_timing_5,2026-12-20,run 4 with setup repair without cell moves,3_5_pla
 placement_timing_6,2026-12-20,run 4 with cells moved off the macros after global placement,3_5_place_dp,53.3,0.0,1.5,n/a,n/a,6929.1,44689,final; SLVT 7.9%; max move 17.0 um; clean make all 2 min 26 s
 placement_timing_7,2026-12-20,run 6 without SLVT,3_5_place_dp,24.9,0.0,6.0,n/a,n/a,6899.3,43854,comparison only
 placement_timing_8,2026-12-20,"7c58d68 with die margins of 64 sites",3_5_place_dp,28.6,0.0,19.1,n/a,n/a,6924.6,44734,die 276.534 x 172.800 um (1.600:1); SLVT 5.7%; make place 2 min 35 s
+full_pass_A,2026-12-20,d558338,6_final,33.1,0.0,-1.2,0,0,7562.1,n/a,whole sign-off: FAIL; hold -1.2 ps at FF; IR 5.41% with kit macro Liberty; 2 DRC markers V0.M1.AUX.3
+full_pass_B,2026-12-20,62a53ee,6_final,27.0,0.0,15.9,0,1,7856.9,54720,whole sign-off: FAIL on 1 router marker (M1 corner spacing); 1 DRC marker V0.M1.AUX.3; IR 1.80%; power 48.3 mW
