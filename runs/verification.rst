@@ -33,4 +33,4 @@ The sign-off draws 30 mutants over all modules and 20 more in control logic. The
 
 The workload run now fails when its steady-state proposal time exceeds 3,600 cycles at 32 lanes, a bound that the specification states. We saw it fail on a copy of the bench whose bound was set to 3,400.
 
-Coverage over all eleven runs is 99.7% of lines (1,346 of 1,350) and 99.5% of branches (645 of 648), with no exclusion. The points left are two unused state codes that the state registers never hold and one request refusal that the hash port makes only during a clear, when the window sends nothing.
+Coverage over all eleven runs is 99.7% of lines and 99.5% of branches in run B, with no exclusion. After the tests of commit 4c968e9, the points left were two unused state codes that the state registers never hold and one request refusal that the hash port makes only during a clear, when the window sends nothing.
