@@ -45,7 +45,7 @@ signoff: $(BUILD)/final.done $(POWER_LIBS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	@verdict=$$($(call verdict_of,$(SIGNOFF_OUT)/report.json)); echo "sign-off verdict: $$verdict"; \
 	  [ "$$verdict" = PASS ] || echo "verdict $$verdict" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory scan-sim || echo scan-sim >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory reset-sim || echo reset-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(FINAL_NETLIST) || echo scan-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory reset-sim SIM_NETLIST=$(FINAL_NETLIST) || echo reset-sim >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
 	@echo "make signoff: every part passed"
