@@ -59,3 +59,9 @@ output_ns = [0.0, 4.0]
 figure = "proposal_cycles_at_32_lanes"
 value = "bench_proposal_cycles * bench_agg_lanes / 32"
 max = 3600
+
+# OUTLINE
+# Fixed at RTL freeze: 1.6:1 at 54% starting utilization, die 276.534 x 172.800 um
+[[goal]]
+figure = "die_area_um2"
+max = 47786
