@@ -23,7 +23,7 @@ BACKEND_SETTINGS = flow/config.mk flow/backend_config.mk flow/stage_report.tcl
 CTS_INPUTS = $(PLACED_DEF) constraints/rpe_func.sdc $(BACKEND_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS = $(DEF_DIR)/4_1_cts.def $(BACKEND_SETTINGS) flow/global_route_post.tcl
 ROUTE_INPUTS = $(DEF_DIR)/5_1_grt.def $(RESULTS)/route.guide $(BACKEND_SETTINGS)
-FINAL_INPUTS = $(DEF_DIR)/5_3_fillcell.def $(BACKEND_SETTINGS) flow/final_pre.tcl flow/final_post.tcl \
+FINAL_INPUTS = $(DEF_DIR)/5_3_fillcell.def $(BACKEND_SETTINGS) flow/final_pre.tcl flow/final_post.tcl flow/clock_report.tcl \
   flow/picture_routed.tcl
 
 $(STAMPS)/cts.hash: $(BUILD)/place.done FORCE
@@ -78,8 +78,12 @@ $(BUILD)/route.done: $(STAMPS)/route.hash
 	$(call export_def,5_2_route) && $(call export_def,5_3_fillcell) && \
 	echo "route $$(( $$(date +%s) - start )) s" >> $(BUILD)/times.txt
 	@test -f $(REPORTS)/5_route_drc.rpt || { echo "missing $(REPORTS)/5_route_drc.rpt"; exit 1; }; \
-	echo "router violations: $$(grep -c 'violation type' $(REPORTS)/5_route_drc.rpt)" \
-	  | tee $(REPORTS)/5_2_route_violations.txt
+	markers=$$(grep -c 'violation type' $(REPORTS)/5_route_drc.rpt); \
+	echo "router violations: $$markers" | tee $(REPORTS)/5_2_route_violations.txt; \
+	if [ "$$markers" != 0 ]; then \
+	  grep -A2 'violation type' $(REPORTS)/5_route_drc.rpt | head -30; \
+	  echo "detailed route left $$markers markers: $(REPORTS)/5_route_drc.rpt"; exit 1; \
+	fi
 	@touch $@
 
 # FINAL VIEWS
