@@ -70,7 +70,7 @@ SYNTH_INPUTS = $(SYNTH_RTL) $(GATE_RTL) constraints/rpe_func.sdc tools/synth.tcl
 FLOORPLAN_INPUTS = $(NETLIST) constraints/rpe_func.sdc flow/config.mk \
   $(addprefix flow/,plan.tcl outline.tcl scan_swap.tcl pins.tcl macro_place.tcl keepout.tcl tapcell.tcl pdn.tcl)
 PLACE_INPUTS = $(DEF_DIR)/2_4_floorplan_pdn.def constraints/rpe_func.sdc flow/config.mk \
-  $(addprefix flow/,scan_stitch.tcl scan_enable_tree.tcl clear_blockages.tcl global_place_post.tcl check_place.tcl \
+  $(addprefix flow/,scan_stitch.tcl scan_enable_tree.tcl spare_cells.tcl clear_blockages.tcl global_place_post.tcl check_place.tcl \
   resize_post.tcl detail_place_post.tcl report_timing.tcl)
 
 $(STAMPS)/synth.hash: FORCE

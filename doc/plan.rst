@@ -1,7 +1,7 @@
 Design plan
 ===========
 
-Taurage-RPE pools lidar voxel features over 3D proposals. Each proposal is divided into a 6x6x6 grid of points. For every point we look up the occupied voxels of its 3x3x3 neighbourhood in a hash table, read their feature rows from a window of 1,024 voxels, and reduce at most 16 rows by max or by distance-weighted sum into one 256-bit word. The block is flat, in ASAP7, at 1.067 GHz (``clk``, 937 ps), with about 50,000 cells and 20 SRAM macros.
+Taurage-RPE pools lidar voxel features over 3D proposals. Each proposal is divided into a 6x6x6 grid of points. For every point we look up the occupied voxels of its 3x3x3 neighbourhood in a hash table, read their feature rows from a window of 1,024 voxels, and reduce at most 16 rows by max or by distance-weighted sum into one 256-bit word. The block is flat, in ASAP7, at 1.067 GHz (``clk``, 937 ps), with 20 SRAM macros. The requirements estimated about 50,000 cells. Synthesis gives 39,792 at ``AGG_LANES`` = 32, the top of its range, and about 55,000 are placed once scan, buffers and hold repair are added (see Units).
 
 What is seen at the ports and registers is fixed by the interface specification, and this plan does not repeat it. From Sun et al., "Energy-Efficient FPGA Implementation of 3D K-Nearest Neighbor Search for LIDAR Localization and Mapping in Intelligent Vehicles", we take the linear voxel index (Eq. (4), Section III), the 3x3x3 search bound and the per-voxel cap (Section IV), and the ordering by index that lets one buffer serve many queries (Sections III and IV).
 
@@ -68,6 +68,8 @@ Every module is in a file of its own. SRAMs, clock gates and synchronizers sit b
      - 1,500
 
 The estimates add up to 49,500 cells. ``AGG_LANES`` in ``rpe_pkg`` is planned at 32 and may be 16. We count cells at the first synthesis and keep the setting that comes nearest 50,000.
+
+The measured size replaces the estimate. Synthesis of the frozen RTL gives 39,792 cells at 32 lanes (sign-off run B of the first full pass, repeated by ``make signoff`` at commit 06be775), and the routed block of that run holds 54,720 cells with scan, repair and hold buffers, but without fill. The shortfall against 50,000 lies in the grid generator, quantizer and feature store, which came out smaller than estimated. We neither pad the design nor cut its function to reach the estimate.
 
 Probe pipeline
 --------------
@@ -269,6 +271,22 @@ The busiest edge is the east one, with 259 pins over 171 um, or one pin every 0.
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The power grid has M1 and M2 rails, straps on M5 and M6 that also run over the macros and reach their M4 power pins, sparse M7 straps that link them to M8, and top straps on M8 and M9. The supply pins of the block are on M9.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree serves about 8,850 register clock pins, 129 integrated clock gates and 28 macro clock pins (12 on the 256x128 macros, a read and a write clock on each 64x64 macro). Almost every register sits in the band between the top of the south tier (y = 86 um) and the north edge, across the whole width from x = 4 to 271 um. The accumulator banks sit in the north-east corner of that band. Their mean position, measured in the placement of the first full pass, is (118, 116) um.
+
+The first pass took ``clk`` in on the south edge at x = 17.6 um. The farthest register was then 424 um of Manhattan wire away, behind the macro tier, and the mean insertion delay was 394 ps (42% of the period) with 29 ps of skew.
+
+- Entry. ``clk`` enters on the north edge at half the die width (x = 138.3 um). The farthest sinks, at the west and east ends of the band and on the top of the tier, then lie within 134 + 87 = 221 um. No interface changes edge, because the requirements fix edges for the ports only and ``clk`` belongs to none of them.
+- Trunk. A 24x buffer just inside the pin drives the tree. The upper half of the levels are routed with the builder's non-default rule (double spacing) on M4 to M7, and the leaf nets with the default rule.
+- Buffers. Every level below the root is a 12x buffer in LVT, which at SS is faster than RVT for the same drive. The tree cells make up about 1% of the cells, so the leakage cost is small.
+- Sink groups. The 20 macros stay on the register tree and are balanced with the flip-flops, and their arrivals are reported against the register mean after the tree. Gated branches are balanced against free ones by the builder. The port registers on each edge are reported as groups too, because the port budgets count from the mean arrival at the registers.
+- ``ring_clk``. Its 658 registers sit with the ring node, and its pin stays on the south edge with the ring ports. At 10 ns it has no latency target.
+- Wire estimate. The tree is sized on M5 wire (19 ohm/um), not on the platform's default of about 51 ohm/um.
+
+The targets at SS are a mean insertion delay of at most 300 ps and at most 30 ps of skew. ``flow/clock_report.tcl`` writes the arrivals of each group and the stages of the latest register's clock path from the extracted final layout.
+
 Timing budgets
 --------------
 
@@ -320,6 +338,69 @@ We provide for it now.
 - Ring address 0x0C is reserved and reads 0.
 - The hash units sit beside the hash banks.
 - Spare cells are placed near the hash units, the refill controller and the ring registers.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells follow from the logic that the change adds. We estimate it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - Change
+     - Flip-flops
+     - Gates
+   * - Ring node
+     - ``SALT`` register, write enable, read-back into the read multiplexer
+     - 10
+     - 1 clock gate, about 12
+   * - Transfer register
+     - 10 more bits, loaded with the others
+     - 10
+     - none
+   * - Core configuration
+     - 10 more bits, and a changed salt joins the table-change term
+     - 10
+     - 10 XOR2, about 4
+   * - Hash salt
+     - loaded only during the hash clear
+     - 10
+     - 1 clock gate or 10 AO22
+   * - Probe lanes
+     - salt XORed into each lane's home bucket
+     - none
+     - 4 x 10 XOR2
+   * - Refill window
+     - salt XORed into the insert and eviction homes
+     - none
+     - 2 x 10 XOR2
+
+Each group of spares holds about 1.6 times the estimate, rounded up, as a margin for a different decomposition of the same change. ``flow/spare_cells.tcl`` places them after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Placed at
+     - Cells
+   * - ``probe0`` to ``probe3``
+     - each probe lane
+     - 16 XOR2, 2 NAND2, 2 NOR2, 2 INV each
+   * - ``salt``
+     - the probe unit
+     - 16 scan flip-flops on ``clk``, 2 clock gates, 4 AO22, 4 NAND2, 4 INV
+   * - ``window``
+     - the refill window
+     - 32 XOR2, 4 NAND2, 4 NOR2, 4 INV
+   * - ``ring``
+     - the ring node and transfer register
+     - 32 scan flip-flops on ``ring_clk``, 2 clock gates, 16 AND2, 8 AO22, 6 NAND2, 6 NOR2, 6 INV
+   * - ``config``
+     - the core configuration register
+     - 16 scan flip-flops on ``clk``, 16 XOR2, 6 NOR2, 6 NAND2, 4 INV
+
+That is 286 cells, with a tie-low cell for every four of them. Every input is tied low except a flip-flop's clock, which is on the group's clock so that the flip-flops are sinks of the frozen tree and the change adds none. The spares are on no scan chain until the change takes them. Gates and ties are kept from repair by ``dont_touch``. Their outputs are unloaded and constant, which the structure check allows by name.
 
 The change is an ECO on the frozen routed database, at the same limits, with the outline, pins and macro placement unchanged. Its record gives the instances changed and the WNS before and after.
 

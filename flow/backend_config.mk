@@ -4,7 +4,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Timing repair after the tree runs in the last hook, once the constraints have been read
 # again with the tree in place. The step no longer has SDC_FILE, so the path comes as RPE_SDC.
 # Margins are in ps, the unit of the SDC.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# The tree is built from the north-edge entry (plan, Clock tree) in low-Vt buffers, a 24x
+# buffer at the root and 12x buffers below it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(RPE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(RPE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -16,10 +18,6 @@ export SETUP_SLACK_MARGIN = 0
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(RPE_FLOW)/global_route_post.tcl
-
-# DETAILED ROUTE
-# Signals stay on M1 to M7, and M8 and M9 carry supply only.
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1 -drc_report_iter_step 10
 
 # FILL
 # Filler cells only, one pair for each threshold in use: decap cells placed after routing can

@@ -6,3 +6,4 @@ foreach corner $::env(CORNERS) {
 }
 set ::rpe_stage 6_final
 source $::env(RPE_FLOW)/stage_report.tcl
+source $::env(RPE_FLOW)/clock_report.tcl

@@ -15,6 +15,9 @@ set ::rpe_keepout_x 0.40         ;# centre, share of the die width from the west
 set ::rpe_keepout_y 0.60         ;# centre, share of the die height from the south edge
 set ::rpe_keepout_halo 2.0
 
+# CLOCK ENTRY
+set ::rpe_clock_x 0.50           ;# clk pin on the north edge, share of the die width from the west edge
+
 # MACRO TIERS
 set ::rpe_channel 6.0            ;# routing channel between the two macros of a facing pair
 set ::rpe_row_halo 2.0           ;# rows kept this far from macros

@@ -9,7 +9,7 @@ set channel_range {5.0 7.0}
 set chain_count 16
 set top_signal_layer M7
 set side_layers {left {M4 M6} right {M4 M6} top {M5 M7} bottom {M5 M7}}
-set port_sides {prop_* left pool_* right axi_* top * bottom}
+set port_sides {prop_* left pool_* right axi_* top clk top * bottom}
 
 set failures 0
 proc check {ok item detail} {
@@ -278,7 +278,7 @@ proc source_of {net through_gates} {
 
 set scan_flops {}
 foreach inst $cells {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set scan_flops $inst [lindex [source_of [[$inst findITerm CLK] getNet] 1] 1]
   }
 }
@@ -349,6 +349,44 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 check [expr {$spread <= 1}] "scan balance" "clk chains hold [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops"
 check [expr {[dict size $seen] == [dict size $scan_flops]}] "scan coverage" \
   "[dict size $seen] of [dict size $scan_flops] scan flip-flops are on a chain"
+
+# SPARE CELLS
+# Every group of the spare-cell stage is present in full, with each input tied low and each
+# flip-flop on a clock.
+set spare_file [open [file join [file dirname [info script]] .. flow spare_cells.tcl]]
+regexp {set spare_groups \{(.*?)\n\}} [read $spare_file] -> spare_table
+close $spare_file
+set spare_counts {}
+set spare_loose {}
+foreach inst $cells {
+  if {![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_} [$inst getName] -> group kind]} continue
+  if {$kind eq "tie"} continue
+  dict incr spare_counts $group
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [source_of $net 1] kind port
+      if {$kind ne "port" || $port ni {clk ring_clk}} {
+        lappend spare_loose [$inst getName]/CLK
+      }
+      continue
+    }
+    lassign [source_of $net 0] kind driver
+    if {$kind ne "inst" || ![string match TIELO* [[$driver getMaster] getName]]} {
+      lappend spare_loose [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+foreach {group pattern clock spare_cells} $spare_table {
+  set wanted 0
+  foreach {master count} $spare_cells {
+    incr wanted $count
+  }
+  set found [expr {[dict exists $spare_counts $group] ? [dict get $spare_counts $group] : 0}]
+  check [expr {$found == $wanted}] "spare cells $group" "$found of $wanted"
+}
+check [expr {[llength $spare_loose] == 0}] "spare inputs" "[llength $spare_loose] not tied low or clocked [lrange $spare_loose 0 4]"
 
 if {$failures} {
   puts "Floorplan check: $failures items failed"

@@ -1,10 +1,14 @@
 include = ["signoff/rpe.limits.toml", "signoff/rpe_bumps.toml"]
 design = "design.json"
 
+# The build folder of the layout; make signoff uses the default
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/rpe_synth.v"
-def = "build/flow/final/rpe_final.def"
-gds = "build/flow/final/rpe_final.gds"
+synth = "$flow/synth/rpe_synth.v"
+def = "$flow/final/rpe_final.def"
+gds = "$flow/final/rpe_final.gds"
 
 # MODES
 [[mode]]
