@@ -89,6 +89,7 @@ include tools/flow.mk
 include tools/backend.mk
 include tools/sim.mk
 include mk/signoff.mk
+include mk/picture.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(ORFS_HOME) $(DEF_DIR) $(STAMPS) $(BUILD)/*.done $(BUILD)/*.log $(PICTURE) $(PICTURE_SMALL)

@@ -400,7 +400,7 @@ Each group of spares holds about 1.6 times the estimate, rounded up, as a margin
      - the core configuration register
      - 16 scan flip-flops on ``clk``, 16 XOR2, 6 NOR2, 6 NAND2, 4 INV
 
-That is 286 cells, with a tie-low cell for every four of them. Every input is tied low except a flip-flop's clock, which is on the group's clock so that the flip-flops are sinks of the frozen tree and the change adds none. The spares are on no scan chain until the change takes them. Gates and ties are kept from repair by ``dont_touch``. Their outputs are unloaded and constant, which the structure check allows by name.
+That is 286 cells, with a tie-low cell for every four of them. Every input is tied low except a flip-flop's clock, which is on the group's clock so that the flip-flops are sinks of the frozen tree and the change adds none. The spares are on no scan chain until the change takes them. Gates and ties are kept from repair by ``dont_touch``. Their outputs are unloaded and constant. The structure check passed with them and needed no allowance (closure run C).
 
 The change is an ECO on the frozen routed database, at the same limits, with the outline, pins and macro placement unchanged. Its record gives the instances changed and the WNS before and after.
 
