@@ -90,6 +90,8 @@ include tools/backend.mk
 include tools/sim.mk
 include mk/signoff.mk
 include mk/picture.mk
+include mk/views.mk
+include tools/views.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(ORFS_HOME) $(DEF_DIR) $(STAMPS) $(BUILD)/*.done $(BUILD)/*.log $(PICTURE) $(PICTURE_SMALL)

@@ -20,7 +20,12 @@ if {!$scan_free} {
 }
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing models are written with RPE_MODEL_VIEW set and no driving cell, because
+# a model can count the buffer's delay into every arc, clock insertion included.
+set model_view [expr {[info exists ::env(RPE_MODEL_VIEW)] && $::env(RPE_MODEL_VIEW)}]
+if {!$model_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 2 [all_outputs]
 
 # PORT BUDGETS

@@ -1,0 +1,78 @@
+# HAND-OFF VIEWS
+# LEVEL=frozen takes the signed-off layout and LEVEL=eco the change order's. The IR result
+# comes from the last whole sign-off run of the same layout.
+LEVEL ?= frozen
+VIEWS_FROM_frozen := build/flow/final
+VIEWS_FROM_eco := build/eco/final
+VIEWS_RUN_frozen := build/signoff/$(TOP)
+VIEWS_RUN_eco := build/signoff/$(TOP)_eco
+VIEWS_FROM = $(VIEWS_FROM_$(LEVEL))
+VIEWS_RUN ?= $(VIEWS_RUN_$(LEVEL))
+
+ifneq ($(filter views clean-views,$(MAKECMDGOALS)),)
+ifeq ($(VIEWS_FROM),)
+$(error LEVEL is frozen or eco, not '$(LEVEL)')
+endif
+endif
+
+VIEWS := build/views/$(LEVEL)
+VIEWS_TIMES := $(VIEWS)/times.txt
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+VIEWS_ODB := $(VIEWS_FROM)/$(TOP)_final.odb
+VIEWS_DEF := $(VIEWS_FROM)/$(TOP)_final.def
+VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS)/sdc/$(TOP)_%.sdc)
+VIEWS_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS)/spef/$(TOP)_%.spef)
+VIEWS_LIBERTY := $(VIEWS_CORNERS:%=$(VIEWS)/lib/$(TOP)_%.lib)
+VIEWS_ROWS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS)/timing/$(mode)_%.row))
+
+.PHONY: views clean-views
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS_SDC) $(VIEWS)/check_lef.log $(VIEWS)/check_liberty.log \
+  $(VIEWS)/timing/summary.txt $(VIEWS)/ir/ir.txt
+	@cat $(VIEWS)/timing/summary.txt
+	@ls -l $(VIEWS) $(VIEWS)/lib $(VIEWS)/spef $(VIEWS)/sdc
+
+clean-views:
+	rm -rf $(VIEWS)
+
+# LIBRARIES OF A CORNER
+# One file a family and threshold, as the platform lists them. The kit's fast corner has a
+# second SIMPLE library for RVT, which is left out.
+views_libs = $(foreach vt,$(THRESHOLDS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(POWER_LIBS)
+
+# COPIES
+$(VIEWS)/$(TOP).gds: $(VIEWS_FROM)/$(TOP)_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(VIEWS_FROM)/$(TOP)_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The committed constraints, as sign-off reads them. They take their port budgets from the
+# layout, so each mode and corner also has a resolved copy from its timing session.
+$(VIEWS_SDC): $(VIEWS)/sdc/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# CHECKS
+$(VIEWS)/check_lef.log: $(VIEWS)/$(TOP).lef $(VIEWS_DEF) flow/plan.tcl scripts/views.py
+	python3 scripts/views.py lef $< --def $(VIEWS_DEF) --plan flow/plan.tcl --top $(TOP) | tee $@.tmp
+	@mv $@.tmp $@
+
+$(VIEWS)/check_liberty.log: $(VIEWS_LIBERTY) scripts/views.py
+	python3 scripts/views.py liberty $(foreach corner,$(VIEWS_CORNERS),--lib $(corner) $(VIEWS)/lib/$(TOP)_$(corner).lib) \
+	  $(VIEWS_CORNERS:%=--sdc $(VIEWS)/lib/$(TOP)_%.sdc) | tee $@.tmp
+	@mv $@.tmp $@
+
+# TIMING TABLE
+$(VIEWS)/timing/summary.txt: $(VIEWS_ROWS) scripts/views.py
+	python3 scripts/views.py timing $(VIEWS_ROWS) --out $@
+
+# IR RESULT
+# Read again on every call, because the sign-off run can change without any input here.
+$(VIEWS)/ir/ir.txt: FORCE
+	@rm -f $@
+	python3 scripts/views.py ir --run $(VIEWS_RUN) --def $(VIEWS_DEF) --gds $(VIEWS_FROM)/$(TOP)_final.gds --out $(@D)
