@@ -77,7 +77,8 @@
       "+test=reprogram +seed=7 +latency=200 +rvalid_stall=20",
       "+test=faces +seed=8 +ring_gap=20",
       "+test=retire +seed=9",
-      "+test=errors +seed=10 +arready_stall=25 +rvalid_stall=25 +latency=5"
+      "+test=errors +seed=10 +arready_stall=25 +rvalid_stall=25 +latency=5",
+      "+test=idle +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

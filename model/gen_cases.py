@@ -167,6 +167,7 @@ class Case:
         self.memory = MemoryBuilder()
         self.memory2 = None
         self.words = []
+        self.results = []
         self.session = None
 
     def begin(self):
@@ -208,8 +209,16 @@ class Case:
             word = item.encode()
             self.words.append(word)
             results.append(self.session.send(word))
+        self.results += results
         self.lines.append(f"send {first} {len(self.words)}")
         return results
+
+    def send_again(self, first, stop):
+        """Proposals already sent, which must give the same words again."""
+        for index in range(first, stop):
+            result = self.session.send(self.words[index])
+            require(result.words == self.results[index].words, f"{self.name}: proposal {index} differs when sent again")
+        self.lines.append(f"send {first} {stop}")
 
     def drain(self):
         self.lines.append("drain")
@@ -219,6 +228,9 @@ class Case:
 
     def measure_from(self, index):
         self.lines.append(f"measure_from {index}")
+
+    def latency(self, cycles):
+        self.lines.append(f"latency {cycles}")
 
     def reset_core(self):
         self.lines.append("reset_core")
@@ -260,7 +272,7 @@ class Case:
 
     def write_files(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
-        expected = [word for result in self.session.results for word in result.words]
+        expected = [word for result in self.results for word in result.words]
         require(len(expected) == model.POINTS * len(self.words), "expected words do not match proposals")
         write_hex(folder / "keys.hex", self.memory.keys, 8)
         write_hex(folder / "features.hex", [int.from_bytes(row, "little") for row in self.memory.rows], 64)
@@ -920,8 +932,49 @@ def case_errors():
     return case
 
 
+# IDLE LATENCY AND LONG RUNS
+# Cycles from a proposal taken by an idle core to its last word, as the RTL frozen at commit 13e1f2b gives
+# them. The specification sets no latency, so the figure is there to show any change in the pipeline's timing.
+IDLE_LATENCY = 2057
+IDLE_SENDS = 130
+
+
+def case_idle():
+    rng = random.Random(12012)
+    grid = Grid(64, 32, 32)
+    case = Case("idle", "+seed=11",
+                f"One proposal sent {IDLE_SENDS} times: twice to an idle core, whose latency is held to the "
+                "frozen RTL's figure, then back to back until the proposal counter has passed 127.")
+    item = proposal((20.5, 16.5, 1.0), (4.0, 4.0, 4.0), yaw=3000, op=1)
+    neighbourhood = {neighbour.index for point in point_neighbours(item, grid) for neighbour in point}
+    keys = sorted(key for key in neighbourhood if rng.random() < 0.1)
+    placement = case.memory.place(keys, random_rows(rng, len(keys)))
+
+    case.begin()
+    case.configure(placement, grid, random_weights(rng, 0, 7), shift=3)
+    case.update()
+    case.comment("first send, while the table is still read")
+    results = case.send([item])
+    case.drain()
+    case.comment("idle core")
+    case.latency(IDLE_LATENCY)
+    for _ in range(2):
+        case.send_again(0, 1)
+        case.drain()
+    case.comment("back to back")
+    for _ in range(IDLE_SENDS - 3):
+        case.send_again(0, 1)
+    case.drain()
+    case.finish(proposals=IDLE_SENDS, overflows=0, drops=0, axi_errors=0, bad_keys=0)
+
+    require(IDLE_SENDS & 0x80, "the proposal counter does not reach bit 7")
+    rows = [len(point.rows) for point in results[0].points]
+    require(min(rows) == 0 and max(rows) >= 3, "idle rows do not vary")
+    return case
+
+
 CASE_BUILDERS = (case_workload, case_random, case_reset_core, case_reset_ring, case_displaced,
-                 case_overlap, case_drop, case_reprogram, case_faces, case_retire, case_errors)
+                 case_overlap, case_drop, case_reprogram, case_faces, case_retire, case_errors, case_idle)
 
 
 # GENERATION AND CHECK

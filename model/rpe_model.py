@@ -667,6 +667,8 @@ def replay(case):
     expected = read_hex(case / "expected.hex")
     session = Session(read_memory(case))
     problems = []
+    sent = []
+    repeated = []
     command = None
     for number, text in enumerate((case / "script.txt").read_text().splitlines(), 1):
         fields = text.split("#")[0].split()
@@ -683,12 +685,17 @@ def replay(case):
         elif command in ("update", "restart"):
             session.update(restart=command == "restart")
         elif command == "send":
+            # A send either follows on the last new proposal or repeats proposals already sent
             first, stop = int(arguments[0]), int(arguments[1])
-            if first != len(session.results) or stop > len(proposals):
-                problems.append(f"line {number}: send {first} {stop} does not follow on proposal "
-                                f"{len(session.results)} of {len(proposals)}")
-            for word in proposals[first:stop]:
-                session.send(word)
+            if stop > len(proposals) or (first != len(sent) and stop > len(sent)):
+                problems.append(f"line {number}: send {first} {stop} neither follows on proposal "
+                                f"{len(sent)} of {len(proposals)} nor repeats sent ones")
+            for index in range(first, min(stop, len(proposals))):
+                words = session.send(proposals[index]).words
+                if index < len(sent):
+                    repeated.append((number, index, words))
+                else:
+                    sent.append(words)
         elif command == "reset_core":
             session.reset_core()
         elif command == "reset_ring":
@@ -699,18 +706,22 @@ def replay(case):
             session.error_key(int(arguments[0]))
         elif command == "error_feature":
             session.error_feature(int(arguments[0]))
-        elif command in ("drain", "wait_words", "measure_from", "end"):
+        elif command in ("drain", "wait_words", "measure_from", "latency", "end"):
             pass
         else:
             problems.append(f"line {number}: unknown command {command}")
     if command != "end":
         problems.append("script does not finish with end")
-    words = [word for result in session.results for word in result.words]
+    words = [word for result in sent for word in result]
     if len(words) != len(expected):
         problems.append(f"model gives {len(words)} words, expected.hex holds {len(expected)}")
     for entry, (model, stored) in enumerate(zip(words, expected)):
         if model != stored:
             problems.append(f"word {entry} (proposal {entry // POINTS}, point {entry % POINTS}) differs")
+            break
+    for number, index, again in repeated:
+        if again != expected[POINTS * index:POINTS * (index + 1)]:
+            problems.append(f"line {number}: proposal {index} sent again gives other words")
             break
     return problems
 

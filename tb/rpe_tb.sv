@@ -18,7 +18,7 @@ module rpe_tb;
 
   typedef enum {
     WRITE, EXPECT, UPDATE, RESTART, SEND, DRAIN, WAIT_WORDS, RESET_CORE, RESET_RING,
-    ERROR_KEY, ERROR_FEATURE, MEASURE_FROM, SWAP_MEMORY, FINISH
+    ERROR_KEY, ERROR_FEATURE, MEASURE_FROM, LATENCY, SWAP_MEMORY, FINISH
   } command_t;
 
   // PORTS
@@ -118,6 +118,8 @@ module rpe_tb;
   // PROPOSAL TRAFFIC
   int send_queue[$];                      // proposals not yet taken by the core
   int accepted[$];                        // taken, words still due
+  longint accepted_cycle[$];
+  bit accepted_idle[$];                   // taken by an idle core while a latency is set
   int point = 0;
   longint words_received = 0;
   longint cycle = 0;
@@ -132,6 +134,8 @@ module rpe_tb;
   longint finished_cycle[$];
   realtime finished_ns[$];
   int measure_from = -1;
+  longint latency = 0;
+  int latency_runs = 0;
 
   // RING
   logic [31:0] ring_register[0:11];
@@ -213,6 +217,8 @@ module rpe_tb;
   function automatic void abandon();
     send_queue.delete();
     accepted.delete();
+    accepted_cycle.delete();
+    accepted_idle.delete();
     point = 0;
     pool_waiting = 0;
     core_takes_registers();
@@ -238,6 +244,8 @@ module rpe_tb;
 
       // proposal taken
       if (prop_valid && prop_ready === 1'b1) begin
+        accepted_idle.push_back(latency > 0 && accepted.size() == 0);
+        accepted_cycle.push_back(cycle);
         accepted.push_back(send_queue.pop_front());
         last_progress = cycle;
       end
@@ -262,6 +270,15 @@ module rpe_tb;
         last_progress = cycle;
         point++;
         if (point == POINTS) begin
+          // A proposal is timed only when it had the core to itself from start to end
+          if (accepted_idle[0] && accepted.size() == 1) begin
+            if (cycle - accepted_cycle[0] != latency)
+              fail($sformatf("proposal %0d alone on an idle core gave its last word after %0d cycles, expected %0d",
+                             accepted[0], cycle - accepted_cycle[0], latency));
+            latency_runs++;
+          end
+          void'(accepted_idle.pop_front());
+          void'(accepted_cycle.pop_front());
           finished_index.push_back(accepted.pop_front());
           finished_cycle.push_back(cycle);
           finished_ns.push_back($realtime);
@@ -289,6 +306,146 @@ module rpe_tb;
     if (!rst_n && core_reset_edges >= QUIET_EDGE && {prop_ready, pool_valid, axi_arvalid, axi_rready} !== 4'b0)
       fail($sformatf("core reset: prop_ready %b pool_valid %b axi_arvalid %b axi_rready %b after edge %0d",
                      prop_ready, pool_valid, axi_arvalid, axi_rready, core_reset_edges));
+
+`ifdef PROBE_LATENCY
+  // FIRST-BUCKET HIT LATENCY
+  // Built only with PROBE_LATENCY, because it reads signals inside dut, which the netlists lack and the
+  // sign-off's rules for the bench forbid. A row is timed from its probe's bank grant to the aggregator
+  // input, less the cycles it waited behind older records of its lane or for a row arbiter that served
+  // another lane or was closed.
+  localparam int FIRST_HIT_CYCLES = 6;
+  localparam int LANES = rpe_pkg::LANES;
+
+  typedef struct {
+    longint issued;
+    logic [5:0] tag;
+    logic [23:0] key;
+    logic [9:0] bucket;
+    logic [1:0] step;
+  } probe_record_t;
+
+  typedef struct {
+    bit row;
+    bit first;
+    longint issued;
+    longint waited;
+    logic [5:0] tag;
+  } lane_record_t;
+
+  int first_hits[LANES];
+  int first_hits_free[LANES];             // with no cycle behind other rows
+  longint first_hit_min[LANES];
+  longint first_hit_max[LANES];
+  longint first_hit_wait[LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_latency
+    probe_record_t probes[$];
+    lane_record_t released[$];              // in the window or the hit queue
+    lane_record_t granted[$];               // granted, on the way to the aggregator
+    probe_record_t probe;
+    lane_record_t entry;
+    bit held;
+    bit matched;
+    longint cycles;
+
+    initial begin
+      first_hits[lane] = 0;
+      first_hits_free[lane] = 0;
+      first_hit_min[lane] = 0;
+      first_hit_max[lane] = 0;
+      first_hit_wait[lane] = 0;
+    end
+
+    always @(negedge clk) begin
+      if (!rst_n) begin
+        probes.delete();
+        released.delete();
+        granted.delete();
+      end else begin
+        // arrival at the aggregator
+        if (dut.u_agg.row_valid && dut.u_agg.row.tag[1:0] == 2'(lane)) begin
+          if (granted.size() == 0 || granted[0].tag != dut.u_agg.row.tag)
+            fail($sformatf("latency: row of tag %0d at the aggregator is not the next granted row of lane %0d",
+                           dut.u_agg.row.tag, lane));
+          entry = granted.pop_front();
+          if (entry.first) begin
+            cycles = cycle - entry.issued - entry.waited;
+            if (cycles > FIRST_HIT_CYCLES)
+              fail($sformatf("latency: first-bucket hit of tag %0d on lane %0d took %0d cycles (%0d more waiting), more than %0d",
+                             entry.tag, lane, cycles, entry.waited, FIRST_HIT_CYCLES));
+            if (first_hits[lane] == 0 || cycles < first_hit_min[lane]) first_hit_min[lane] = cycles;
+            if (cycles > first_hit_max[lane]) first_hit_max[lane] = cycles;
+            if (entry.waited > first_hit_wait[lane]) first_hit_wait[lane] = entry.waited;
+            first_hits[lane]++;
+            if (entry.waited == 0) first_hits_free[lane]++;
+          end
+        end
+
+        // records that wait this cycle
+        held = (dut.u_feat.row_grant != 0 && !dut.u_feat.row_grant[lane]) || !dut.u_feat.row_open
+               || (dut.u_feat.write_waiting && dut.u_feat.head[lane].slot[1:0] == dut.u_feat.write_slot[1:0]);
+        foreach (released[i])
+          if (i > 0 || (!dut.u_feat.row_grant[lane] && !dut.u_feat.end_grant[lane] && held)) released[i].waited++;
+
+        // pops at the feature store
+        if (dut.u_feat.row_grant[lane] || dut.u_feat.end_grant[lane]) begin
+          if (released.size() == 0 || released[0].row != dut.u_feat.row_grant[lane])
+            fail($sformatf("latency: lane %0d pops a record that it has not released", lane));
+          entry = released.pop_front();
+          if (entry.row) granted.push_back(entry);
+        end
+
+        // resolution at the compare stage, where probes ahead of the resolved one were squashed
+        if (dut.u_probe.g_lane[lane].u_lane.compare_valid && !dut.u_probe.g_lane[lane].u_lane.compare.closing) begin
+          matched = 0;
+          while (!matched && probes.size() != 0) begin
+            probe = probes.pop_front();
+            matched = probe.tag == dut.u_probe.g_lane[lane].u_lane.current.tag
+                      && probe.key == dut.u_probe.g_lane[lane].u_lane.compare.key
+                      && probe.bucket == dut.u_probe.g_lane[lane].u_lane.compare.bucket
+                      && probe.step == dut.u_probe.g_lane[lane].u_lane.compare.step;
+          end
+          if (!matched) fail($sformatf("latency: lane %0d resolves a probe that was never granted", lane));
+          if (dut.u_probe.g_lane[lane].u_lane.hit_release)
+            released.push_back('{1, probe.step == 0, probe.issued, 0, probe.tag});
+        end
+        if (dut.u_probe.g_lane[lane].u_lane.close_release)
+          released.push_back('{0, 0, cycle, 0, dut.u_probe.g_lane[lane].u_lane.current.tag});
+
+        // bank grant
+        if (dut.u_probe.g_lane[lane].u_lane.request_valid && dut.u_probe.g_lane[lane].u_lane.request_grant)
+          probes.push_back('{cycle, dut.u_probe.g_lane[lane].u_lane.current.tag,
+                             dut.u_probe.g_lane[lane].u_lane.issue.key, dut.u_probe.g_lane[lane].u_lane.issue.bucket,
+                             dut.u_probe.g_lane[lane].u_lane.issue.step});
+      end
+    end
+  end
+
+  function automatic void report_first_hits();
+    int count;
+    int free;
+    longint low;
+    longint high;
+    longint waited;
+    count = 0;
+    free = 0;
+    low = 0;
+    high = 0;
+    waited = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (first_hits[lane] != 0 && (count == 0 || first_hit_min[lane] < low)) low = first_hit_min[lane];
+      if (first_hit_max[lane] > high) high = first_hit_max[lane];
+      if (first_hit_wait[lane] > waited) waited = first_hit_wait[lane];
+      count += first_hits[lane];
+      free += first_hits_free[lane];
+    end
+    if (count == 0) fail("latency: no first-bucket hit reached the aggregator");
+    $display("FIGURE first_hit_min_cycles %0d", low);
+    $display("FIGURE first_hit_max_cycles %0d", high);
+    $display("latency: %0d first-bucket hits, %0d to %0d cycles from bank grant to aggregator input besides up to %0d cycles behind other rows, %0d with no such wait",
+             count, low, high, waited, free);
+  endfunction
+`endif
 
   // RING SIDE
 
@@ -469,6 +626,7 @@ module rpe_tb;
         "error_key":     begin kind = ERROR_KEY;     arguments = 1; end
         "error_feature": begin kind = ERROR_FEATURE; arguments = 1; end
         "measure_from":  begin kind = MEASURE_FROM;  arguments = 1; end
+        "latency":       begin kind = LATENCY;       arguments = 1; end
         "swap_memory":   begin kind = SWAP_MEMORY;   arguments = 0; end
         "end":           begin kind = FINISH;        arguments = 0; end
         default: fail($sformatf("%s line %0d: unknown command '%s'", path, line_number, words[0]));
@@ -548,6 +706,7 @@ module rpe_tb;
         memory.add_error(base_address(ring_register[5]) + 40'(32 * command_a[index]));
 
       MEASURE_FROM: measure_from = int'(command_a[index]);
+      LATENCY: latency = command_a[index];
       SWAP_MEMORY: memory.load(test, 1);
       FINISH: finish_run();
       default: fail("unknown command");
@@ -598,6 +757,14 @@ module rpe_tb;
                        proposal_cycles, rpe_pkg::AGG_LANES, STEADY_CYCLES));
     end
 
+    if (latency > 0) begin
+      if (latency_runs == 0) fail("a latency is set, but no proposal ran alone on an idle core after it");
+      $display("FIGURE idle_latency_cycles %0d", latency);
+    end
+
+`ifdef PROBE_LATENCY
+    report_first_hits();
+`endif
     finished = 1;
     $display("BENCH PASS");
     $finish;
