@@ -101,3 +101,25 @@ sim-faults:
 	$(call fault_case,pool_valid_held,reset-sim,SIM_NETLIST=$(call FAULT_NETLIST,pool_valid_held) RESET_LAST_AS_DATA=1,pool_valid unknown)
 	$(call fault_case,prop_ready_reset_dropped,reset-sim,RTL_DIR=$(FAULT_DIR)/rtl RESET_LAST_AS_DATA=1,core reset edge [0-9]*: prop_ready [1x])
 	@echo "sim-faults: PASS: every planted fault was caught"
+
+# FIRST-BUCKET HIT LATENCY
+# The bench is built with PROBE_LATENCY, which reads signals inside the design, so this runs
+# on the RTL only. Every run of the design description must pass and print its figures.
+LATENCY_RUNS = $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: latency-sim
+latency-sim:
+	@mkdir -p $(SIM_DIR)/latency
+	@test -n "$(LATENCY_RUNS)" || { echo "latency-sim: FAIL: no bench runs in design.json"; exit 1; }
+	@start=$$(date +%s); failed=; count=0; \
+	for run in $(LATENCY_RUNS); do \
+	  name=$$(echo $$run | sed 's/^+test=\([a-z_]*\).*/\1/'); log=$(SIM_DIR)/latency/$$name.log; \
+	  $(run_sim) +define+PROBE_LATENCY --top rpe_tb $(RTL_FILES) $(MACRO_MODELS) tb/rpe_tb_pkg.sv tb/rpe_tb_memory.sv \
+	    tb/rpe_tb.sv $$(echo $$run | tr ',' ' ') > $$log 2>&1; \
+	  status=$$?; $(call sim_result,$$log,FIGURE first_hit_max_cycles); \
+	  if [ -n "$$result" ]; then failed="$$failed $$name"; echo "latency-sim: $$name: FAIL: $$result"; \
+	  else echo "latency-sim: $$name: $$(grep -h 'FIGURE first_hit_m' $$log | tr '\n' ' ')"; fi; \
+	  count=$$((count + 1)); \
+	done; \
+	[ -z "$$failed" ] || { echo "latency-sim: FAIL:$$failed"; exit 1; }; \
+	echo "latency-sim: PASS: $$count runs, every first-bucket hit within 6 cycles ($$(( $$(date +%s) - start )) s)"
