@@ -92,6 +92,7 @@ include mk/signoff.mk
 include mk/picture.mk
 include mk/views.mk
 include tools/views.mk
+include mk/eco.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(ORFS_HOME) $(DEF_DIR) $(STAMPS) $(BUILD)/*.done $(BUILD)/*.log $(PICTURE) $(PICTURE_SMALL)
@@ -119,4 +120,5 @@ ci:
 	python3 model/gen_cases.py --check
 	$(MAKE) macro-libs
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) latency-sim
 	$(MAKE) place check-floorplan equivalence early

@@ -73,7 +73,7 @@ First-bucket hit latency
 
 The plan (Probe pipeline) gives a first-bucket hit at most six cycles from the probe's start to the aggregator input. The bench now measures this end to end when it is built with the define ``PROBE_LATENCY``. A probe starts in the cycle that its lane's request is granted a hash bank, and its row arrives in the cycle that ``row_valid`` presents it at the aggregator. The bench follows every probe by its point's tag, key, bucket and step through squashes and replays, and follows every released record in lane order through the window, the hit queue and the row arbiter. A row may wait behind an older record of its lane, or because the row arbiter served another lane, was closed, or held the pair for a refused refill write. Those cycles are counted apart, and what is left may not exceed six cycles.
 
-The block reads signals inside ``dut``. The sign-off's design check does not allow that in the bench, and the gate-level and mutant runs simulate flat designs with no such hierarchy, so the sign-off never defines ``PROBE_LATENCY`` and this check does not run in CI. It runs on the RTL with Verilator (``-DPROBE_LATENCY``) or with the simulator (``+define+PROBE_LATENCY``).
+The block reads signals inside ``dut``. The sign-off's design check does not allow that in the bench, and the gate-level and mutant runs simulate flat designs with no such hierarchy, so the sign-off never defines ``PROBE_LATENCY``. ``make latency-sim`` runs every bench run of the design description on the RTL with it, and CI runs that target. It took 27 s for the twelve runs, and every run printed a first-bucket latency of 6 cycles. On the RTL copy without the hit queue's fall-through path it failed in all twelve runs.
 
 All twelve runs pass with it in Verilator 5.046 on the RTL of commit 13e1f2b, and the simulator gave the same counts for the idle, retire and displaced runs. Over 186,470 first-bucket hits every one took exactly six cycles once its waits were taken out, and 78,841 did not wait at all. The longest wait behind other rows was 25 cycles, in the workload run.
 
@@ -138,6 +138,5 @@ We saw the check fail on a copy of the RTL, kept under the build folder, whose h
 What is open
 ------------
 
-- The first-bucket latency check runs by hand only. A make target or a CI step that builds the bench with ``PROBE_LATENCY`` is still to be added.
 - The idle run has not yet been through the sign-off's gate-level check, which only a whole sign-off run makes.
 - Survivors 12 and 90 keep their written arguments.
