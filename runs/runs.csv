@@ -10,3 +10,4 @@ placement_timing_7,2026-12-20,run 6 without SLVT,3_5_place_dp,24.9,0.0,6.0,n/a,n
 placement_timing_8,2026-12-20,"7c58d68 with die margins of 64 sites",3_5_place_dp,28.6,0.0,19.1,n/a,n/a,6924.6,44734,die 276.534 x 172.800 um (1.600:1); SLVT 5.7%; make place 2 min 35 s
 full_pass_A,2026-12-20,d558338,6_final,33.1,0.0,-1.2,0,0,7562.1,n/a,whole sign-off: FAIL; hold -1.2 ps at FF; IR 5.41% with kit macro Liberty; 2 DRC markers V0.M1.AUX.3
 full_pass_B,2026-12-20,62a53ee,6_final,27.0,0.0,15.9,0,1,7856.9,54720,whole sign-off: FAIL on 1 router marker (M1 corner spacing); 1 DRC marker V0.M1.AUX.3; IR 1.80%; power 48.3 mW
+closure_C,2026-12-20,bccffb4,6_final,21.2,0.0,14.2,0,0,7833.3,53693,whole sign-off: 27 pass; only the two pending rows had nothing under them; clk mean port arrival 263 ps (was 394); router on M2 up; 286 spare cells

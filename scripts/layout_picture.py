@@ -21,11 +21,13 @@ UNITS = (
 )
 OTHER = ("other", "reset syncs, clock tree", 0x7f7f7f)
 UNREACHED = ("unreached", "no unit found", 0xd0d0d0)
+SPARE = ("spare", "spare cells", 0x000000)
 PIN_GROUPS = (
     ("prop", r"prop_", "prop_*", 0x1a3a8a),
     ("pool", r"pool_", "pool_*", 0x1b6e20),
     ("axi", r"axi_", "axi_*", 0x8b1a1a),
-    ("control", r"(ring_|scan_|clk$|rst_n$)", "ring_*, scan_*, clk, rst_n", 0x303030),
+    ("clock", r"clk$", "clk", 0xe6007e),
+    ("control", r"(ring_|scan_|rst_n$)", "ring_*, scan_*, rst_n", 0x303030),
 )
 MACRO_NAMES = {"u_probe": "hash", "u_feat": "feature", "u_agg": "accumulator"}
 ORIENTS = {"N": db.Trans.R0, "W": db.Trans.R90, "S": db.Trans.R180, "E": db.Trans.R270,
@@ -141,6 +143,7 @@ def assign_units(cells, nets):
     units = {name: unit_of(name) for name in cells if unit_of(name)}
     named = len(units)
     units.update((name, OTHER[0]) for name in cells if name.startswith("clkbuf"))
+    units.update((name, SPARE[0]) for name in cells if name.startswith("spare_"))
 
     nets_of = defaultdict(list)
     for members in nets.values():
@@ -149,8 +152,8 @@ def assign_units(cells, nets):
             for name in members:
                 nets_of[name].append(members)
 
-    order = {unit: index for index, (unit, _, _) in enumerate(UNITS + (OTHER,))}
-    frontier = [name for name in units if units[name] != OTHER[0]]
+    order = {unit: index for index, (unit, _, _) in enumerate(UNITS + (OTHER, SPARE))}
+    frontier = [name for name in units if units[name] not in (OTHER[0], SPARE[0])]
     steps = []
     while frontier:
         votes = defaultdict(Counter)
@@ -263,7 +266,7 @@ def draw(design, sizes, classes, halo_um, width, out):
     picture.layer(0xffffff, 0x000000, pattern=1).insert(db.Box(x0, y0, x1, y1))
     # Cells and text are drawn without frames, which would fatten the cells and mark each
     # text's origin with a dot.
-    cell_layers = {unit: picture.layer(colour, width=0) for unit, _, colour in UNITS + (OTHER, UNREACHED)}
+    cell_layers = {unit: picture.layer(colour, width=0) for unit, _, colour in UNITS + (OTHER, UNREACHED, SPARE)}
     for name, box in cells.items():
         cell_layers[units[name]].insert(box)
 
@@ -316,12 +319,14 @@ def draw(design, sizes, classes, halo_um, width, out):
             centre = shape.center().x
             outer = y0 - tick if edge == "south" else y1
             mark = db.Box(centre - um(0.15), outer, centre + um(0.15), outer + tick)
+            if group == "clock":
+                mark = db.Box(centre - um(1.2), outer, centre + um(1.2), outer + 2 * tick)
         pin_layers[group].insert(mark)
         spans[group, edge, pin["layer"]].append(centre / scale)
 
     # Legend
-    size = um(5.0)
-    step = um(7.2)
+    size = um(4.6)
+    step = um(6.6)
     left = x1 + um(14.0)
     right = left + um(LEGEND_WIDTH_UM)
     y = y1 - um(5.0)
@@ -335,7 +340,7 @@ def draw(design, sizes, classes, halo_um, width, out):
 
     entry(None, f"die {(x1 - x0) / scale:.1f} x {(y1 - y0) / scale:.1f} um")
     entry(None, "standard cells by unit")
-    for unit, role, _ in UNITS + (OTHER, UNREACHED):
+    for unit, role, _ in UNITS + (OTHER, UNREACHED, SPARE):
         if any(units[name] == unit for name in cells):
             entry(cell_layers[unit], f"{unit}  {role}" if unit.startswith("u_") else role)
     y -= step // 2
@@ -359,7 +364,7 @@ def draw(design, sizes, classes, halo_um, width, out):
     counts = Counter(units[name] for name in cells)
     print(f"cells: {len(cells)}, {named} with a unit in their names, {sum(steps)} placed through nets "
           f"in {len(steps)} steps")
-    for unit, _, _ in UNITS + (OTHER, UNREACHED):
+    for unit, _, _ in UNITS + (OTHER, UNREACHED, SPARE):
         if counts[unit]:
             print(f"  {unit:10s} {counts[unit]:6d}")
     print("pins: group, edge, layer, count, span in um")
