@@ -115,6 +115,35 @@ foreach blockage [$block getBlockages] {
   }
 }
 check $blocked "keep-out placement blockage" "a hard blockage covers the keep-out and its halo"
+# A routed DEF from the layout tool keeps no routing obstructions, so there the signal wires
+# themselves are searched: no segment end or via of a net on M1 to M4 may lie inside.
+set routed_points {M1 0 M2 0 M3 0 M4 0}
+set routed 0
+set def_file [open $::env(CHECK_DEF)]
+set in_nets 0
+lassign $keepout kx0 ky0 kx1 ky1
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {$in_nets && [regexp {^END NETS} $line]} {
+    break
+  }
+  if {!$in_nets || ![regexp {(?:ROUTED|NEW) (M[0-9]+) (.*)} $line -> layer rest]} continue
+  set routed 1
+  if {![dict exists $routed_points $layer]} continue
+  set last_x 0
+  set last_y 0
+  foreach {- x y} [regexp -all -inline {\( (\S+) (\S+)(?: \S+)? \)} $rest] {
+    if {$x eq "*"} { set x $last_x }
+    if {$y eq "*"} { set y $last_y }
+    if {$x > $kx0 && $x < $kx1 && $y > $ky0 && $y < $ky1} {
+      dict incr routed_points $layer
+    }
+    set last_x $x
+    set last_y $y
+  }
+}
+close $def_file
 foreach layer {M1 M2 M3 M4} {
   set found 0
   foreach obstruction [$block getObstructions] {
@@ -123,7 +152,12 @@ foreach layer {M1 M2 M3 M4} {
       set found 1
     }
   }
-  check $found "keep-out routing blockage $layer" "an obstruction covers the keep-out"
+  if {$found || !$routed} {
+    check $found "keep-out routing blockage $layer" "an obstruction covers the keep-out"
+  } else {
+    set inside [dict get $routed_points $layer]
+    check [expr {$inside == 0}] "keep-out routing $layer" "routed DEF without obstructions: $inside wire points inside the keep-out"
+  }
 }
 set rails 0
 foreach net [$block getNets] {
@@ -352,7 +386,9 @@ check [expr {[dict size $seen] == [dict size $scan_flops]}] "scan coverage" \
 
 # SPARE CELLS
 # Every group of the spare-cell stage is present in full, with each input tied low and each
-# flip-flop on a clock.
+# flip-flop on a clock. After the change order (CHECK_LEVEL=eco) a group may hold fewer, and
+# the spares that are left keep their ties.
+set change_order [expr {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) eq "eco"}]
 set spare_file [open [file join [file dirname [info script]] .. flow spare_cells.tcl]]
 regexp {set spare_groups \{(.*?)\n\}} [read $spare_file] -> spare_table
 close $spare_file
@@ -384,7 +420,11 @@ foreach {group pattern clock spare_cells} $spare_table {
     incr wanted $count
   }
   set found [expr {[dict exists $spare_counts $group] ? [dict get $spare_counts $group] : 0}]
-  check [expr {$found == $wanted}] "spare cells $group" "$found of $wanted"
+  if {$change_order} {
+    check [expr {$found <= $wanted}] "spare cells $group" "$found of $wanted left, [expr {$wanted - $found}] taken by the change order"
+  } else {
+    check [expr {$found == $wanted}] "spare cells $group" "$found of $wanted"
+  }
 }
 check [expr {[llength $spare_loose] == 0}] "spare inputs" "[llength $spare_loose] not tied low or clocked [lrange $spare_loose 0 4]"
 
