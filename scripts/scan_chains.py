@@ -148,9 +148,15 @@ def main():
               f"output {'inverted' if inversion else 'true'}")
 
     # COVERAGE
+    # A spare flip-flop of the change order is on no chain while nothing reads it, and it
+    # counts only if its output is unloaded.
     sequential = [name for name, (cell, _) in netlist.instances.items() if SEQUENTIAL.match(cell)]
-    outside = [name for name in sequential if name not in chained]
-    print(f"sequential cells: {len(sequential)}, on chains: {len(chained)}, outside: {len(outside)}")
+    spares = [name for name in sequential if name.startswith("spare_") and name not in chained
+              and not any(netlist.loads.get(bit) for pin, bits in netlist.instances[name][1].items()
+                          if pin.startswith("Q") for bit in bits)]
+    outside = [name for name in sequential if name not in chained and name not in spares]
+    print(f"sequential cells: {len(sequential)}, on chains: {len(chained)}, unused spares: {len(spares)}, "
+          f"outside: {len(outside)}")
     for name in outside[:10]:
         failures.append(f"{name} ({netlist.instances[name][0]}) is on no chain")
     if len(outside) > 10:
