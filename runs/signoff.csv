@@ -1,5 +1,6 @@
 name,figure,value
 rpe,bench_agg_lanes,32
+rpe,bench_idle_latency_cycles,2057
 rpe,bench_proposal_cycles,3451
 rpe,bench_steady_from_ns,116365
 rpe,bench_steady_to_ns,135766
