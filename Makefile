@@ -93,6 +93,8 @@ include mk/picture.mk
 include mk/views.mk
 include tools/views.mk
 include mk/eco.mk
+include mk/eco_layout.mk
+include tools/eco.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(ORFS_HOME) $(DEF_DIR) $(STAMPS) $(BUILD)/*.done $(BUILD)/*.log $(PICTURE) $(PICTURE_SMALL)

@@ -47,5 +47,35 @@ signoff: $(BUILD)/final.done $(POWER_LIBS)
 	  [ "$$verdict" = PASS ] || echo "verdict $$verdict" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(FINAL_NETLIST) || echo scan-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory reset-sim SIM_NETLIST=$(FINAL_NETLIST) || echo reset-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory signoff-eco || echo "change order" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
-	@echo "make signoff: every part passed"
+	@echo "make signoff: every part passed at both levels"
+
+# SIGN-OFF OF THE CHANGE ORDER
+# The change order is applied to the frozen final layout above and judged on its own, with the
+# project's scripts on its final netlist and layout.
+ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
+ECO_SIGNOFF_FAILED := $(ECO_SIGNOFF_OUT).failed
+ECO_FINAL_DEF := build/eco/final/$(TOP)_final.def
+ECO_FINAL_NETLIST := build/eco/final/$(TOP)_final.v
+
+.PHONY: signoff-eco eco-check-floorplan
+signoff-eco: build/eco/final.done $(POWER_LIBS)
+	@mkdir -p $(dir $(ECO_SIGNOFF_FAILED)) && rm -f $(ECO_SIGNOFF_FAILED) $(ECO_SIGNOFF_OUT)/report.json
+	$(MAKE) --no-print-directory eco-check-floorplan || echo check-floorplan >> $(ECO_SIGNOFF_FAILED)
+	python3 scripts/bump_sources.py $(ECO_FINAL_DEF) --check $(BUMP_SOURCES) || echo bump-sources >> $(ECO_SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(ECO_SIGNOFF_FAILED)
+	@verdict=$$($(call verdict_of,$(ECO_SIGNOFF_OUT)/report.json)); echo "change order sign-off verdict: $$verdict"; \
+	  [ "$$verdict" = PASS ] || echo "verdict $$verdict" >> $(ECO_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(ECO_FINAL_NETLIST) SIM_DIR=build/eco/sim SIM_STITCH_REPORT= \
+	  || echo scan-sim >> $(ECO_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory reset-sim SIM_NETLIST=$(ECO_FINAL_NETLIST) SIM_DIR=build/eco/sim RTL_DIR=build/eco/src/rtl \
+	  || echo reset-sim >> $(ECO_SIGNOFF_FAILED)
+	@if [ -s $(ECO_SIGNOFF_FAILED) ]; then echo "change order sign-off failed:" $$(cat $(ECO_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
+	@echo "make signoff-eco: every part passed"
+
+eco-check-floorplan: build/eco/final.done
+	CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' CHECK_DEF=$(ECO_FINAL_DEF) CHECK_CONFIG=flow/config.mk CHECK_LEVEL=eco \
+	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee build/eco/check_floorplan.log.tmp
+	@grep -q "Floorplan check: all items passed" build/eco/check_floorplan.log.tmp
+	@mv build/eco/check_floorplan.log.tmp build/eco/check_floorplan.log
