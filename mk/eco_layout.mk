@@ -17,9 +17,12 @@ ifeq ($(ECO_START),$(BUILD))
 $(ECO_START_FINAL).v $(ECO_START_FINAL).odb $(ECO_START_FINAL).sdc $(ECO_START_FINAL).def: $(BUILD)/final.done
 endif
 
-# The changed netlist comes from the project's synthesis of the patched sources
+# The changed netlist comes from the project's synthesis of the patched sources. The inner make
+# builds that netlist with its own synthesis rule, so this rule stands only outside it.
+ifneq ($(BUILD),build/eco/flow)
 build/eco/flow/synth/$(TOP)_synth.v: build/eco/src.done FORCE
 	$(MAKE) --no-print-directory synth BUILD=build/eco/flow RTL_DIR=build/eco/src/rtl
+endif
 
 # PATCH
 # The patch is written, then read back and compared once more on new patterns.
