@@ -1,7 +1,68 @@
 Integration notes
 =================
 
-Taurage-RPE is a flat hard block. The automotive ADAS SoC carries two instances, one per detection pipeline, and both use the same views. Each instance has its own proposal and pooled output ports, its own AXI read master and its own ring node, and the instances share nothing inside. The behaviour at the ports is defined in the interface specification, and these notes cover what the top must provide around the block.
+Taurage-RPE is a flat hard block. The automotive ADAS SoC carries two instances, one per detection pipeline, and both use the same views. Each instance has its own proposal and pooled output ports, its own AXI read master and its own ring node, and the instances share nothing inside. The behaviour at the ports is defined in the interface specification. These notes cover what the top and the host software must provide around the block.
+
+Layout figures come from ``make signoff`` run from a clean checkout of commit a053e3b, called the clean-checkout run below. It rebuilt the frozen layout from the RTL and judged it with the whole sign-off, in both modes and at every corner. Its layout figures equal those of closure run C (record "Closure of the frozen block", Run C). The verdict was SIGNOFF FAIL, because the record check found one new bench figure (``bench_idle_latency_cycles``) missing from ``runs/signoff.csv``. That figure has been recorded since, and the other 27 checks passed. Each table names its source.
+
+Outline and pins
+----------------
+
+The die is 276.534 x 172.800 um with its origin at the south-west corner, and the outline has been fixed since RTL freeze. Every signal pin is a shape 24 nm wide and 84 nm deep on the die edge, and pins are at least 96 nm (two tracks) apart. The supply pins are the M9 straps (see Power and IR drop).
+
+.. list-table:: Pin map, from the final DEF of the clean-checkout run
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Pins
+     - Layer
+     - Place along the edge
+   * - Proposal in
+     - ``prop_valid``, ``prop_ready``, ``prop_data[127:0]``
+     - west
+     - 130
+     - M4
+     - y = 72.684 to 131.724 um
+   * - Pooled out
+     - ``pool_valid``, ``pool_ready``, ``pool_data[255:0]``, ``pool_last``
+     - east
+     - 259
+     - M4
+     - y = 103.884 to 140.076 um
+   * - AXI read master
+     - ``axi_ar*``, ``axi_r*``
+     - north
+     - 311
+     - M5
+     - x = 86.604 to 171.084 um
+   * - Core clock
+     - ``clk``
+     - north
+     - 1
+     - M5
+     - x = 139.212 um
+   * - Scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - 33
+     - M5
+     - x = 8.172 to 27.756 um
+   * - Register ring
+     - ``ring_din[7:0]``, ``ring_din_valid``, ``ring_dout[7:0]``, ``ring_dout_valid``
+     - south
+     - 18
+     - M5
+     - x = 27.948 to 29.580 um
+   * - Ring clock and resets
+     - ``rst_n``, ``ring_rst_n``, ``ring_clk``
+     - south
+     - 3
+     - M5
+     - x = 20.652, 27.852 and 29.676 um
+
+Coordinates are pin centres. ``clk`` enters on the north edge near mid-width, among the AXI pins, so that its tree reaches the whole register band from the middle. The top must bring the core clock to that point. The other south pins lie west of the macro tier, which lines the rest of that edge. M1 to M7 carry signals, and M8 and M9 carry power only.
 
 Clocks
 ------
@@ -21,6 +82,64 @@ Clocks
 
 The block has no generated or divided clocks and drives no clock out. In the shift mode both clocks run at 10 ns. ``ring_clk`` must be running whenever the core leaves reset, because the core fetches its configuration from the ring side before it raises ``prop_ready``.
 
+The port budgets count from the mean clock arrival at the block's registers, so the top must see the clock pins as sinks with the insertion delays below. Each port register lies close to that mean.
+
+.. list-table:: Clock arrival at the registers, clean-checkout run
+   :header-rows: 1
+
+   * - Clock
+     - Register clock pins, of them port registers
+     - Mean insertion delay at SS, TT, FF
+     - Largest distance of a port register from the mean at SS, TT, FF
+     - Sign-off bound on that distance
+   * - ``clk``
+     - 8,836, 1,113
+     - 263.0, 195.6, 157.2 ps
+     - 10.3, 10.0, 10.8 ps
+     - 46.85 ps
+   * - ``ring_clk``
+     - 690, 20
+     - 226.2, 169.7, 137.5 ps
+     - 10.3, 5.8, 4.7 ps
+     - 500 ps
+
+At SS the arrivals spread over 21.4 ps across all ``clk`` registers and over 23.8 ps across all ``ring_clk`` registers.
+
+Port timing
+-----------
+
+Every input goes straight to a flop and every output comes from a flop, except ``pool_ready`` and ``axi_arready``, which steer the load enables of their own port's registers. The budget is the delay allowed outside the block, measured against the mean clock arrival above. The minimum outside delay is 0 at every port. The slack is what the clean-checkout run leaves on top of the budget in the functional mode, with setup at SS and hold at FF.
+
+.. list-table:: Budgets from the functional constraints, worst slacks from the clean-checkout run's timing
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Setup slack, inputs and outputs
+     - Hold slack, inputs and outputs
+   * - Proposal in
+     - 375 ps
+     - +280.0 ps, +339.4 ps
+     - +23.3 ps, +67.8 ps
+   * - Pooled out
+     - 420 ps
+     - +100.0 ps (``pool_ready``), +241.4 ps
+     - +70.3 ps, +55.0 ps
+   * - AXI read master
+     - 515 ps
+     - +153.6 ps, +203.6 ps
+     - +14.2 ps, +46.2 ps
+   * - Register ring
+     - 4 ns of ``ring_clk``
+     - +5,568.2 ps, +5,688.5 ps
+     - +34.1 ps, +89.6 ps
+   * - Scan, functional mode
+     - 310 ps (4 ns of ``ring_clk`` on chain 15)
+     - +208.3 ps, +185.6 ps
+     - +19.3 ps, +52.4 ps
+
+The AXI hold figure (``axi_rdata[43]`` into its beat register) is also the worst hold slack of the whole block. In the shift mode the scan ports have 2.5 ns and every functional port keeps its budget. The resets are asynchronous and are bounded by 937 ps from the pin to their synchronizer, with no hold check, and the run leaves at least +835.9 ps of that bound at SS. The proposal source is the adjacent stage, the pooled output goes to the detection head one block away, and the NoC router for the AXI port is across the die. The budgets were set for those distances.
+
 Resets
 ------
 
@@ -30,6 +149,7 @@ Resets
 - ``rst_n`` must be asserted together with the reset of the NoC port that serves the block's AXI master, because read data already in flight cannot be matched after a core reset.
 - From the third ``clk`` edge after ``rst_n`` falls until after it rises, ``prop_ready``, ``pool_valid``, ``axi_arvalid`` and ``axi_rready`` are 0. ``ring_dout_valid`` is 0 in the same way during ``ring_rst_n``.
 - After ``rst_n``, ``prop_ready`` rises only once the hash banks are cleared (256 cycles) and the configuration has come over from the ring side.
+- ``ring_rst_n`` alone returns the ring registers to their reset values and leaves the core's configuration and traffic alone.
 
 AXI read port
 -------------
@@ -67,94 +187,122 @@ The block is an AXI4 read master with a 256-bit data bus and a 40-bit address. E
      - 0
      - no regions
 
-Some bits of the address ports never change.
-
-- ``axi_araddr[4:0]`` is always 0, because every read starts on a 32-byte beat (the table bases are 256-byte aligned and key reads step by 32 bytes).
-- ``axi_arlen[7:3]`` is always 0, because a read is one key beat or a feature burst of at most eight beats.
-
-They stay ports so that the port has the full AXI width. The adapter may connect them or tie them off.
-
-Several reads can be outstanding, and ``axi_rready`` can fall while beats wait for a window slot. No burst crosses a 4 KB boundary. The memory just past the last key group must be readable, because the whole key beat of the last group is read. A response other than OKAY is counted in ``AXI_ERRORS`` and its voxels are dropped.
-
-Ports and budgets
------------------
-
-Every input goes straight to a flop and every output comes from a flop, except ``pool_ready`` and ``axi_arready``, which steer the load enables of their own port's registers. The budgets below are for the path outside the block, measured against the clock at the block's port registers. The minimum outside delay is 0 at every port.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Ports
-     - Edge
-     - Pins
-     - Layers
-     - Budget outside
-   * - Proposal in
-     - ``prop_valid``, ``prop_ready``, ``prop_data[127:0]``
-     - west
-     - 130
-     - M4, M6
-     - 375 ps
-   * - Pooled out
-     - ``pool_valid``, ``pool_ready``, ``pool_data[255:0]``, ``pool_last``
-     - east
-     - 259
-     - M4, M6
-     - 420 ps
-   * - AXI read master
-     - ``axi_ar*``, ``axi_r*``
-     - north
-     - 311
-     - M5, M7
-     - 515 ps
-   * - Register ring
-     - ``ring_din[7:0]``, ``ring_din_valid``, ``ring_dout[7:0]``, ``ring_dout_valid``
-     - south
-     - 18
-     - M5, M7
-     - 4 ns of ``ring_clk``
-   * - Scan
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - south
-     - 33
-     - M5, M7
-     - shift mode only, as in the SDC
-   * - Clocks and resets
-     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
-     - south
-     - 4
-     - M5, M7
-     - resets asynchronous
-
-The proposal source is the adjacent stage, the pooled output goes to the detection head one block away, and the NoC router for the AXI port is across the die. The budgets were set for those distances.
+``axi_araddr[4:0]`` and ``axi_arlen[7:3]`` are always 0, because every read starts on a 32-byte beat and no burst is longer than eight beats. They stay ports so that the port has the full AXI width, and the adapter may connect them or tie them off. Several reads can be outstanding, and ``axi_rready`` can fall while beats wait for a window slot. No burst crosses a 4 KB boundary. A response other than OKAY is counted in ``AXI_ERRORS`` and its voxels are dropped.
 
 Register ring
 -------------
 
-Frames are addressed by hop count, so the two instances need no ID strap. They can sit on one ring or on separate ones. On one ring the second node is reached with a hop count one higher than the first, and each node adds one ``ring_clk`` cycle of latency.
+The ring node passes each byte from ``ring_din`` to ``ring_dout`` two ``ring_clk`` cycles later. Frames are addressed by hop count, so the two instances need no ID strap. They can sit on one ring or on separate ones. On one ring the second node is reached with a hop count one higher than the first. The frame format and the bits of every register are in the interface specification (Register ring).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Use by the host
+   * - 0x00
+     - ``CONTROL``
+     - ``UPDATE`` takes the configuration into the core, ``RESTART`` starts the table again
+   * - 0x01 to 0x03
+     - ``GRID_X``, ``GRID_Y``, ``GRID_Z``
+     - grid size in voxels
+   * - 0x04, 0x05
+     - ``KEY_BASE``, ``FEATURE_BASE``
+     - table arrays, address bits 39:8
+   * - 0x06
+     - ``LENGTH``
+     - voxels in the table
+   * - 0x07 to 0x0B
+     - ``SHIFT``, ``WEIGHTS0`` to ``WEIGHTS3``
+     - output shift and the 16 pooling weights
+   * - 0x0C
+     - reserved
+     - reads 0 (``SALT`` at the change order's level)
+   * - 0x10
+     - ``STATUS``
+     - core ready, update pending
+   * - 0x11 to 0x15
+     - ``PROPOSALS``, ``OVERFLOWS``, ``DROPS``, ``AXI_ERRORS``, ``BAD_KEYS``
+     - 16-bit counters, saturating, cleared by ``rst_n`` only
+
+Registers 0x01 to 0x0B reach the core only through an update. The host must not send a proposal meant for the new configuration before ``UPDATE`` reads 0.
+
+Host software
+-------------
+
+The host builds the voxel table in memory and programs the block over the ring. The rules are given in full in the interface specification (Voxel table in memory, Window rules, Updates), and these are the ones that the host must keep.
+
+- The table holds ``LENGTH`` voxels sorted by strictly increasing linear index, with keys at ``KEY_BASE`` (32-bit little-endian words) and feature rows at ``FEATURE_BASE`` (32 bytes each). A key of 2^24 or more is a bad key.
+- Both bases are 256-byte aligned. The memory just past the last key group must be readable, because the whole key beat of the last group is read.
+- The grid product ``VS_x`` x ``VS_y`` x ``VS_z`` must not exceed 2^24.
+- Proposals must arrive in non-decreasing order of ``lo``, counted afresh after a reset or a restart.
+- A new frame written into the same buffer needs ``RESTART``, because the same base and length do not empty the window.
+- After a frame, the host reads the counters. A rise in ``DROPS``, ``AXI_ERRORS`` or ``BAD_KEYS`` means that voxels were left out of the results.
+
+Window overflow
+~~~~~~~~~~~~~~~
+
+The window is the block's known weakness (design review, Cases found in the plan, case f, open). The linear index runs x-major, so the index range ``[lo, hi]`` of a proposal takes in whole x-slabs of the grid, far beyond the box in y and z. Where the scene is dense, a range can hold more than 1,024 table voxels, most of them outside the box. The window then fills before the box's own voxels arrive, the proposal starts with what is present, and ``OVERFLOWS`` counts it. Its pooled words are returned as usual but lack voxels.
+
+- The host must treat the results of a frame in which ``OVERFLOWS`` rose as incomplete. The counter does not say which proposal overflowed.
+- The host can find these proposals before it sends them. It computes ``[lo, hi]`` of each proposal as the interface specification gives (Index range of a proposal) and counts the table voxels in that range. A proposal whose count exceeds 1,024 overflows. The ``overlap`` bench run sends one such proposal, with more than 1,100 voxels in its range, and sees it overflow and counted. No test checks the rule more widely.
+- Such a proposal can be pooled from a table of its own that holds only the voxels inside its per-axis ranges (``X_lo`` to ``X_hi``, ``Y_lo`` to ``Y_hi``, ``Z_lo`` to ``Z_hi``), as long as that table holds at most 1,024 voxels. Every neighbour of its grid points lies inside those ranges, so the result is complete. Loading that table, and the main table again afterwards, is a table change, in which the window empties and the hash clear runs. No testbench run covers this use.
+
+No fix is built into the block.
 
 Scan
 ----
 
 There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk`` registers and chain 15 holds ``ring_clk`` registers. ``scan_en`` is also the test enable of every clock gate, so every gated clock runs while it is 1. It must be held at 0 in functional mode. Shift runs at 10 ns on both clocks. The chains are stitched by location, so their order comes from the layout, and the hand-off netlist shows it.
 
+The 64 spare flip-flops for the change order (32 on ``clk``, 32 on ``ring_clk``) are clocked but on no chain, and the test program must not expect them to shift. In the clean-checkout run the shift simulation stopped at its chain trace for that reason. The trace now leaves unused spares out of its count, and on the same final netlist the shift simulation then passed through all 16 chains (9,462 flip-flops). The four-state reset simulation passed on the RTL and on that netlist within the run.
+
 Power and IR drop
 -----------------
 
-The block's static IR drop is limited to 3% per rail, measured from its own supply straps to its cells at the workload's activity. At the TT supply of 0.70 V that is 21 mV. The drop of the SoC grid up to the block's straps adds to the block's own, so the top must budget its share in addition to the block's 3%. Power enters on the block's M9 straps, and M8 and M9 carry no signals.
+Power enters on the block's M9 straps, 13 for each net and 21.6 um apart. The block's static IR drop is limited to 3% per rail, which is 21 mV at the TT supply of 0.70 V, measured from the bumps' feed points on the straps to the cells at the workload's activity.
 
-The SRAM power estimate is 30.4 mW per instance at full rate (12 macros at 2.0 mW and 8 at 0.8 mW). The IR results of the block rest on this estimate and on typical-only macro views, so they are estimates.
+.. list-table:: Clean-checkout run, TT, workload steady state
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power
+     - 48.4 mW, 31.2 mW of it in the macros
+   * - VDD drop
+     - 1.88% (13.1 mV), at a clock leaf buffer just south of accumulator bank 4, (234.414, 140.130) um
+   * - VSS drop
+     - 1.67% (11.7 mV), at a clock leaf buffer just south of accumulator bank 2, (212.112, 139.320) um
+
+The drop rests on a bump map that the block assumes, not on the SoC's. Each rail has a square array of bumps at a 50 um pitch, centred on the die, and the VSS array is offset from the VDD array by 25 um in x and y. Each bump lands on the nearest M9 strap of its net, and its 16 um pad feeds that strap over 16 um centred on the bump's row. The figure holds only where the SoC's bumps are at least this dense over the block.
+
+.. list-table:: Bump map of the IR figure
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Rows (y)
+     - Straps (x)
+   * - VDD
+     - 18
+     - 36.4, 86.4, 136.4 um
+     - 8.656, 73.456, 116.656, 159.856, 203.056, 267.856 um
+   * - VSS
+     - 20
+     - 11.4, 61.4, 111.4, 161.4 um
+     - 48.656, 91.856, 135.056, 178.256, 243.056 um
+
+The drop of the SoC grid, the bumps and the package adds to the block's own, so the top must budget its share on top of the block's 3%. The SRAM power estimate is 30.4 mW per instance at full rate (12 macros at 2.0 mW and 8 at 0.8 mW). The macros have typical views only, so power and IR drop are estimates.
 
 Monitor keep-out
 ----------------
 
-The block leaves a 24 x 24 um hole for the SoC's process and thermal monitor, centred at 40% of the block's width from its west edge and 60% of its height from its south edge. The hole and a 2 um halo around it hold no cells, and M1 to M4 are free over the hole. The block's own wires cross it on M5 to M7, and its rows and rails are cut there. The block has no pins at the hole, so the monitor's wiring is planned at the top.
+The block leaves a 24 x 24 um hole for the SoC's process and thermal monitor, centred at 40% of the block's width from its west edge and 60% of its height from its south edge. In the clean-checkout layout the hole spans x = 98.614 to 122.614 um and y = 91.680 to 115.680 um, centred at (110.614, 103.680) um, as in the first full pass. The hole and a 2 um halo around it hold no cells, and M1 to M4 are free over the hole. The block's own wires cross it on M5 to M7, and its rows and rails are cut there. The block has no pins at the hole, so the monitor's wiring is planned at the top.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout into the build folder, and none of them is committed. Views are built for the frozen block and again for the change order.
+``make views`` builds the views of the frozen block from its final layout into ``build/views/frozen``, and none of them is committed. ``make views LEVEL=eco`` builds the same set from the change order's layout into ``build/views/eco``.
 
 .. list-table::
    :header-rows: 1
@@ -163,20 +311,61 @@ The Makefile builds every view from a clean checkout into the build folder, and 
      - Contents
    * - GDS
      - the routed block, merged with the cell and macro layouts
-   * - LEF
-     - abstract with outline, pins and routing obstructions
-   * - Liberty
-     - timing model of the block at the sign-off corners
    * - Netlist
-     - routed Verilog netlist with scan and clock tree
-   * - SPEF
-     - extracted parasitics of the routed block
+     - routed Verilog netlist with scan, clock tree and spare cells
    * - SDC
-     - constraints of the functional and shift modes
+     - the functional and shift constraints as committed, and a resolved copy for each mode and corner with the port budgets tied to the mean clock arrival
+   * - LEF
+     - abstract with outline and pins, M1 to M8 obstructed over the whole die except M1 to M4 over the keep-out, and M9 holding only the supply pins
+   * - Liberty
+     - timing model of the block at SS, TT and FF, written from the functional constraints without driving cells
+   * - SPEF
+     - extracted parasitics for SS, TT and FF. The kit has one set of extraction rules, so the three files hold the same extraction.
+   * - Timing reports
+     - slack of both modes at every corner, with the worst endpoints and paths
+   * - IR report
+     - excerpt of the IR check of the last whole sign-off run, refused when that run read another DEF or GDS
 
-Timing through the SRAM macros rests on a typical-only macro view with a 10% derate, so the Liberty model is an estimate on those paths.
+The routed DEF stays with the final layout (``build/flow/final``). The views check themselves as they are built. The LEF is compared with the routed DEF (outline, pin names, layers and edges, and the obstructions), and the three Liberty models must hold the same pins and arcs with every clock-to-output arc slower at each slower corner.
+
+We ran ``make views`` once on the frozen layout as ``make final`` rebuilt it after the clean-checkout run. Its DEF is byte for byte that of the clean-checkout run, and the run built every view but the IR excerpt in 1 min 12 s. The LEF and Liberty checks passed. The table gives each model's clock-to-output and clock insertion at zero clock transition and at the smallest load of each table. Insertion is the model's range from the earliest to the latest register.
+
+.. list-table:: Timing models from that run of ``make views``
+   :header-rows: 1
+
+   * - Corner
+     - Longest clock-to-output, functional ports
+     - Longest clock-to-output, scan
+     - ``clk`` insertion, rising edge
+     - ``ring_clk`` insertion, rising edge
+   * - SS
+     - 475.6 ps (``pool_data[5]``)
+     - 645.2 ps (``scan_out[11]``)
+     - 221.1 to 255.0 ps
+     - 179.0 to 212.5 ps
+   * - TT
+     - 333.4 ps (``pool_valid``)
+     - 455.8 ps (``scan_out[11]``)
+     - 164.0 to 189.1 ps
+     - 137.2 to 159.7 ps
+   * - FF
+     - 254.1 ps (``pool_valid``)
+     - 346.4 ps (``scan_out[11]``)
+     - 130.2 to 153.2 ps
+     - 112.0 to 129.4 ps
+
+Clock-to-output is counted from the clock pin and includes the insertion. The models come from the views' own extraction and carry no driving cell, so they do not match the sign-off's clock arrivals exactly. The same run's timing sessions found +16.5 ps of setup slack at SS and +15.0 ps of hold slack at FF in the functional mode, against +21.2 ps and +14.2 ps in the sign-off. Its IR excerpt was refused, because the rebuilt GDS differs from the one that the sign-off read in the write dates of its records only. The IR figures above come from the sign-off report itself.
+
+Timing through the SRAM macros rests on a typical-only macro view with a 10% derate, so the Liberty models are estimates on those paths.
 
 Change order
 ------------
 
-After sign-off the block will take a programmable hash salt as an ECO. The salt will sit in the ring register at address 0x0C, which is reserved until then and reads 0. The outline, pins and macro placement will not change, so the top's floorplan stays valid. A salt change will be taken through an update like a table change, so the window empties and the hash banks are cleared before the next proposal starts.
+The change order is the ECO level of the block. It is described here so that the top and the host can plan for it, and everything else in these notes describes the frozen block.
+
+- Register 0x0C becomes ``SALT``, bits 9:0, reset value 0.
+- The salt is XORed into the 10-bit bucket index in every hash unit, the refill unit's included.
+- A salt update is taken like a table change. The window empties and the hash clear runs, and the hash units load the salt only during that clear, so no key is stranded under the old hash.
+- With ``SALT`` at 0 the block gives exactly the results of the frozen block.
+
+The change is made on the frozen routed database, and its new cells take the places of spare cells. The outline, pins and macro placement do not change, so the top's floorplan stays valid. The layout, timing and sign-off figures of the change order are in its own run record under ``runs/``.
