@@ -108,3 +108,25 @@ reason = "the ring-side transfer register holds still while a request is up, and
 scheme = "qualified"
 from = ["u_cfg.snapshot"]
 reason = "the core-side status snapshot holds still while its request is up, and ring_clk captures it only on the synchronized request"
+
+# FROZEN LAYOUT
+# The change order starts from the frozen block's final layout. Pins, their order, the outline
+# and every placed cell of the start stay as they are, but for two kinds of cell. A spare that
+# the change takes is renamed to its new register or gate, so its spare name leaves the layout.
+# The 61 gates below drove only the old logic of changed registers, were left unloaded by the
+# patch and are removed. The frozen check printed them as removed on the layout of commit a053e3b.
+[frozen]
+start = "build/flow/final/rpe_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "spare cells taken by the change order, and the gates that its patch left unloaded"
+except = [
+  "spare_*",
+  "_53154_", "_53158_", "_53162_", "_53163_", "_53166_", "_53173_", "_53174_", "_53175_",
+  "_53177_", "_53178_", "_53179_", "_53180_", "_53182_", "_53183_", "_53184_", "_53185_",
+  "_53202_", "_53203_", "_53204_", "_53205_", "_53206_", "_53207_", "_53208_", "_53209_",
+  "_53210_", "_53211_", "_53212_", "_53213_", "_53214_", "_53215_", "_53216_", "_53217_",
+  "_53218_", "_53219_", "_53220_", "_53221_", "_53222_", "_67459_", "_67461_", "_67462_",
+  "_68482_", "_68483_", "_70508_", "_72122_", "_72123_", "_72125_", "_72126_", "_72129_",
+  "_72130_", "_72133_", "_72135_", "_72136_", "_72137_", "_72140_", "_72143_", "_72145_",
+  "_72147_", "_72148_", "_72152_", "_72155_", "_72824_",
+]
