@@ -117,10 +117,19 @@ early: $(BUILD)/place.done
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 # CONTINUOUS INTEGRATION
-# Function checks of the sign-off, then the layout through placement and its checks.
+# Function checks of the sign-off, then the layout through placement and its checks, then the
+# change order's level.
 ci:
 	python3 model/gen_cases.py --check
 	$(MAKE) macro-libs
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) latency-sim
 	$(MAKE) place check-floorplan equivalence early
+	$(MAKE) ci-eco
+
+# The change order's level: its patched copy's function checks and its constraints on the
+# synthesized netlist of the patched RTL.
+.PHONY: ci-eco
+ci-eco: build/eco/flow/synth/$(TOP)_synth.v
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+	signoff run signoff/$(TOP)_eco.toml --early build/eco/flow/synth/$(TOP)_synth.v
