@@ -30,6 +30,8 @@ bump-sources: $(BUILD)/final.done
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FAILED := $(SIGNOFF_OUT).failed
 SIGNOFF_ARGS ?=
+# The sign-off's own jobs; its results do not depend on them, unlike the layout's threads
+SIGNOFF_JOBS ?= 8
 verdict_of = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null || echo none
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
@@ -42,7 +44,7 @@ signoff: $(BUILD)/final.done $(POWER_LIBS)
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_OUT)/report.json
 	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
 	python3 scripts/bump_sources.py $(FINAL_DEF) --check $(BUMP_SOURCES) || echo bump-sources >> $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	@verdict=$$($(call verdict_of,$(SIGNOFF_OUT)/report.json)); echo "sign-off verdict: $$verdict"; \
 	  [ "$$verdict" = PASS ] || echo "verdict $$verdict" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(FINAL_NETLIST) || echo scan-sim >> $(SIGNOFF_FAILED)
@@ -64,7 +66,7 @@ signoff-eco: build/eco/final.done $(POWER_LIBS)
 	@mkdir -p $(dir $(ECO_SIGNOFF_FAILED)) && rm -f $(ECO_SIGNOFF_FAILED) $(ECO_SIGNOFF_OUT)/report.json
 	$(MAKE) --no-print-directory eco-check-floorplan || echo check-floorplan >> $(ECO_SIGNOFF_FAILED)
 	python3 scripts/bump_sources.py $(ECO_FINAL_DEF) --check $(BUMP_SOURCES) || echo bump-sources >> $(ECO_SIGNOFF_FAILED)
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(ECO_SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(ECO_SIGNOFF_FAILED)
 	@verdict=$$($(call verdict_of,$(ECO_SIGNOFF_OUT)/report.json)); echo "change order sign-off verdict: $$verdict"; \
 	  [ "$$verdict" = PASS ] || echo "verdict $$verdict" >> $(ECO_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(ECO_FINAL_NETLIST) SIM_DIR=build/eco/sim SIM_STITCH_REPORT= \
