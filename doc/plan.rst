@@ -279,7 +279,7 @@ The ``clk`` tree serves about 8,850 register clock pins, 129 integrated clock ga
 The first pass took ``clk`` in on the south edge at x = 17.6 um. The farthest register was then 424 um of Manhattan wire away, behind the macro tier, and the mean insertion delay was 394 ps (42% of the period) with 29 ps of skew.
 
 - Entry. ``clk`` enters on the north edge at half the die width (x = 138.3 um). The farthest sinks, at the west and east ends of the band and on the top of the tier, then lie within 134 + 87 = 221 um. No interface changes edge, because the requirements fix edges for the ports only and ``clk`` belongs to none of them.
-- Trunk. A 24x buffer just inside the pin drives the tree. The upper half of the levels are routed with the builder's non-default rule (double spacing) on M4 to M7, and the leaf nets with the default rule.
+- Trunk. A 24x buffer just inside the pin drives the tree, and each gated branch starts from a 24x buffer behind its clock gate. The root nets of the tree and of the gated branches are routed with the builder's non-default rule (double spacing) on M4 to M7, and the other levels with the default rule.
 - Buffers. Every level below the root is a 12x buffer in LVT, which at SS is faster than RVT for the same drive. The tree cells make up about 1% of the cells, so the leakage cost is small.
 - Sink groups. The 20 macros stay on the register tree and are balanced with the flip-flops, and their arrivals are reported against the register mean after the tree. Gated branches are balanced against free ones by the builder. The port registers on each edge are reported as groups too, because the port budgets count from the mean arrival at the registers.
 - ``ring_clk``. Its 658 registers sit with the ring node, and its pin stays on the south edge with the ring ports. At 10 ns it has no latency target.

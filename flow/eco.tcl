@@ -292,6 +292,28 @@ foreach inst $eco_cells {
 }
 rpe_log "tree: $moved_pins clock and scan enable pins moved to the nearest net of their tree"
 
+# NEW CLOCK GATES
+# A new clock gate drives its flip-flops straight, with no branch of its own behind it. On the
+# leaf of its nearest sink its flip-flops came 55 ps after the register mean at SS, and a 1x
+# gate gave them a 66 ps edge at TT. So it is taken one level above that leaf, as the tree's
+# own gates are, and becomes a 3x gate. It may then move by a site or two in legalization,
+# which a spare that the change takes may do.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+foreach inst $eco_cells {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [rpe_driver $net]
+  if {$driver ne "" && [regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]]} {
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    rpe_log "clock gate: [$inst getName]/CLK from [$net getName] up to [$upper getName]"
+  }
+  $inst swapMaster $gate_master
+  $inst clearUserFlag1
+}
+
 # SCAN CHAINS
 # Each chain is traced back from its scan output. A new flip-flop goes in where it adds the
 # least wire, between two flip-flops of a chain of its clock, so that no chain changes its end.
