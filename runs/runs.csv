@@ -11,3 +11,5 @@ placement_timing_8,2026-12-20,"7c58d68 with die margins of 64 sites",3_5_place_d
 full_pass_A,2026-12-20,d558338,6_final,33.1,0.0,-1.2,0,0,7562.1,n/a,whole sign-off: FAIL; hold -1.2 ps at FF; IR 5.41% with kit macro Liberty; 2 DRC markers V0.M1.AUX.3
 full_pass_B,2026-12-20,62a53ee,6_final,27.0,0.0,15.9,0,1,7856.9,54720,whole sign-off: FAIL on 1 router marker (M1 corner spacing); 1 DRC marker V0.M1.AUX.3; IR 1.80%; power 48.3 mW
 closure_C,2026-12-20,bccffb4,6_final,21.2,0.0,14.2,0,0,7833.3,53693,whole sign-off: 27 pass; only the two pending rows had nothing under them; clk mean port arrival 263 ps (was 394); router on M2 up; 286 spare cells
+eco_1,2026-12-20,51ec44f,eco_final,n/a,n/a,n/a,0,n/a,n/a,n/a,change order sign-off stopped after 26 checks: clocks failed (hash salt port skew 54.7 ps; ring register clock slew 66 ps at TT); 25 passed
+eco_2,2026-12-20,8c0c13a,eco_final,16.0,0.0,13.5,0,n/a,7851.4,n/a,clocks slack frozen placement routing electrical pass after new gates tap one level up at 3x
