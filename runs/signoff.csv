@@ -18,3 +18,22 @@ rpe,setup_slack_ns,0.026985
 rpe,synth_cells,39792
 rpe,timed_endpoints,42962
 rpe,wire_length_um,536636
+rpe_eco,bench_agg_lanes,32
+rpe_eco,bench_idle_latency_cycles,2057
+rpe_eco,bench_proposal_cycles,3451
+rpe_eco,bench_steady_from_ns,116455
+rpe_eco,bench_steady_to_ns,135856
+rpe_eco,cell_area_um2,7851.42
+rpe_eco,core_area_um2,45425.9
+rpe_eco,die_area_um2,47785.1
+rpe_eco,excepted_endpoints,1396
+rpe_eco,exceptions,18
+rpe_eco,hold_slack_ns,0.013522
+rpe_eco,max_delays_ns,0.937
+rpe_eco,period_ns,0.937
+rpe_eco,power_mw,48.3856
+rpe_eco,proposal_cycles_at_32_lanes,3451
+rpe_eco,setup_slack_ns,0.015986
+rpe_eco,synth_cells,40061
+rpe_eco,timed_endpoints,43126
+rpe_eco,wire_length_um,544770
