@@ -51,7 +51,7 @@ Findings
      - The window holds 1,024 keys inserted with salt 0, and salt 0x2A5 is taken in an idle gap. Probes and evictions of the stored keys read other buckets, so the keys stay live for good (0 of 1,000 found in a model). A new table base or length fails the same way.
      - high
      - Such an update empties the window and reruns the hash clear, and the salt is loaded only then.
-     - ``reprogram``, repeated with a new salt by the change order
+     - ``reprogram``; in the change order, the salt part of the patched ``drop`` run (a salt that spreads a clustered table, salt writes in mid-traffic and first after each reset, a ring reset during a pending salt update)
    * - DR-7
      - Neighbours outside the voxel grid aliased onto real voxels.
      - With a grid of (176, 200, 10), neighbour (50, 80, 10) of voxel (50, 80, 9) has index 100,810, which is voxel (50, 81, 0). At x = 0 the offset -1 goes negative and corrupts ``[lo, hi]``.
