@@ -12,7 +12,7 @@ from scale_macro_power import LibertyError, numbers, parse
 
 # INTERFACE
 # Pin layers by die edge, the layers left free over the monitor keep-out and the supply pins'
-# layer, as in the integration notes (Ports and budgets, Monitor keep-out, Power and IR drop).
+# layer, as in the plan (Pins and layers) and the integration notes (Monitor keep-out, Power and IR drop).
 SIDE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
 FREE_LAYERS = ("M1", "M2", "M3", "M4")
 BLOCKED_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8")
