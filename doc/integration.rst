@@ -3,7 +3,7 @@ Integration notes
 
 Taurage-RPE is a flat hard block. The automotive ADAS SoC carries two instances, one per detection pipeline, and both use the same views. Each instance has its own proposal and pooled output ports, its own AXI read master and its own ring node, and the instances share nothing inside. The behaviour at the ports is defined in the interface specification. These notes cover what the top and the host software must provide around the block.
 
-Layout figures come from ``make signoff`` run from a clean checkout of commit a053e3b, called the clean-checkout run below. It rebuilt the frozen layout from the RTL and judged it with the whole sign-off, in both modes and at every corner. Its layout figures equal those of closure run C (record "Closure of the frozen block", Run C). The verdict was SIGNOFF FAIL, because the record check found one new bench figure (``bench_idle_latency_cycles``) missing from ``runs/signoff.csv``. That figure has been recorded since, and the other 27 checks passed. Each table names its source.
+Layout figures come from ``make signoff`` run from a clean checkout of commit a053e3b, called the clean-checkout run below. It rebuilt the frozen layout from the RTL and judged it with the whole sign-off, in both modes and at every corner. Release 1.0 (``make signoff`` from a clean checkout of commit c2d3d60, record "Release 1.0") rebuilt the same frozen layout, byte for byte in its DEF, and signed it off with SIGNOFF PASS, so the figures hold for the released block. The earlier run had ended SIGNOFF FAIL only on one bench figure missing from ``runs/signoff.csv``. Each table names its source.
 
 Outline and pins
 ----------------
@@ -368,4 +368,4 @@ The change order is the ECO level of the block. It is described here so that the
 - A salt update is taken like a table change. The window empties and the hash clear runs, and the hash units load the salt only during that clear, so no key is stranded under the old hash.
 - With ``SALT`` at 0 the block gives exactly the results of the frozen block.
 
-The change is made on the frozen routed database, and its new cells take the places of spare cells. The outline, pins and macro placement do not change, so the top's floorplan stays valid. The layout, timing and sign-off figures of the change order are in its own run record under ``runs/``.
+The change is made on the frozen routed database, and its new cells take the places of spare cells. The outline, pins and macro placement do not change, so the top's floorplan stays valid. The change order was signed off in the same release run (SIGNOFF PASS): setup +16.0 ps at SS, hold +13.5 ps at FF, IR drop 1.88%, no start cell moved. The record "Salt change order on the frozen layout" gives the instances changed and the timing before and after. The hand-off views of the change order use the same pin map, and its clock arrival at the port registers is within 0.1 ps of the frozen block's mean.
