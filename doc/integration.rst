@@ -255,7 +255,7 @@ Scan
 
 There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk`` registers and chain 15 holds ``ring_clk`` registers. ``scan_en`` is also the test enable of every clock gate, so every gated clock runs while it is 1. It must be held at 0 in functional mode. Shift runs at 10 ns on both clocks. The chains are stitched by location, so their order comes from the layout, and the hand-off netlist shows it.
 
-The 64 spare flip-flops for the change order (32 on ``clk``, 32 on ``ring_clk``) are clocked but on no chain, and the test program must not expect them to shift. In the clean-checkout run the shift simulation stopped at its chain trace for that reason. The trace now leaves unused spares out of its count, and on the same final netlist the shift simulation then passed through all 16 chains (9,462 flip-flops). The four-state reset simulation passed on the RTL and on that netlist within the run.
+The 64 spare flip-flops for the change order (32 on ``clk``, 32 on ``ring_clk``) are clocked but on no chain, and the test program must not expect them to shift. In the clean-checkout run the shift simulation stopped at its chain trace for that reason. The trace now leaves unused spares out of its count, and on the same final netlist the shift simulation then passed through all 16 chains (9,462 flip-flops). The four-state reset simulation passed on the RTL and on that netlist within the run. In the release run both simulations passed on the final netlists of both levels. The change order takes 40 of the spare flip-flops onto the chains, which then hold 9,502 flip-flops, 588 or 589 on each ``clk`` chain and 678 on chain 15.
 
 Power and IR drop
 -----------------
