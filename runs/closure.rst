@@ -91,3 +91,16 @@ The worst setup path ends at an accumulator bank's write data, from the accumula
 The sign-off verdict was FAIL, but only because the pending rows of the two markers had nothing left under them. All other 27 checks passed. We then removed both rows. ``runs/closure_c.png`` is the layout of run C.
 
 What was not checked: DRC ran on 101 of the 504 windows that the sign-off draws, and LVS traced metal only, because ASAP7 has no LVS deck. Power and IR drop rest on typical-only macro views and are estimates.
+
+Clean-checkout run at a053e3b
+-----------------------------
+
+``make signoff`` from a clean checkout of commit a053e3b rebuilt the layout of run C (the same DEF) in 68 min. Its sign-off ended SIGNOFF FAIL on one item: the record check found the new bench figure ``bench_idle_latency_cycles`` missing from ``runs/signoff.csv``. The other 27 checks passed. Its scan shift simulation failed too, because the chain trace counted the 64 unused spare flip-flops as flip-flops on no chain:
+
+.. code-block:: text
+
+   FAIL  record       19 of 20 items passed
+     fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_idle_latency_cycles
+   scan-sim: FAIL: scan_chains: spare_config_sdfhx1_0 (SDFHx1_ASAP7_75t_R) is on no chain
+
+The figure was recorded with ``--only bench --record``, and the trace now leaves out a spare flip-flop while its output is unloaded (it still fails when one is loaded). The shift simulation then passed on the same netlist. The release run (``runs/release.rst``) passed both.

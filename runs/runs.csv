@@ -13,5 +13,6 @@ full_pass_B,2026-12-20,62a53ee,6_final,27.0,0.0,15.9,0,1,7856.9,54720,whole sign
 closure_C,2026-12-20,bccffb4,6_final,21.2,0.0,14.2,0,0,7833.3,53693,whole sign-off: 27 pass; only the two pending rows had nothing under them; clk mean port arrival 263 ps (was 394); router on M2 up; 286 spare cells
 eco_1,2026-12-20,51ec44f,eco_final,n/a,n/a,n/a,0,n/a,n/a,n/a,change order sign-off stopped after 26 checks: clocks failed (hash salt port skew 54.7 ps; ring register clock slew 66 ps at TT); 25 passed
 eco_2,2026-12-20,8c0c13a,eco_final,16.0,0.0,13.5,0,n/a,7851.4,n/a,clocks slack frozen placement routing electrical pass after new gates tap one level up at 3x
+clean_a053e3b,2026-12-20,a053e3b,6_final,21.2,0.0,14.2,0,0,7833.3,53693,make signoff from a clean checkout: FAIL on the record of one new bench figure and on scan-sim (unused spares); 27 checks pass
 release_1.0_frozen,2026-12-21,c2d3d60,6_final,21.2,0.0,14.2,0,0,7833.3,53693,make signoff from a clean checkout: SIGNOFF PASS (28 pass); scan-sim reset-sim check-floorplan bump-sources pass
 release_1.0_eco,2026-12-21,c2d3d60,eco_final,16.0,0.0,13.5,0,0,7851.4,53889,same run: change order SIGNOFF PASS (29 pass); 0 start cells moved; 93 spares taken; own scripts pass; 3811 s for both levels
