@@ -95,7 +95,7 @@ What was not checked: DRC ran on 101 of the 504 windows that the sign-off draws,
 Clean-checkout run at a053e3b
 -----------------------------
 
-``make signoff`` from a clean checkout of commit a053e3b rebuilt the layout of run C (the same DEF) in 68 min. Its sign-off ended SIGNOFF FAIL on one item: the record check found the new bench figure ``bench_idle_latency_cycles`` missing from ``runs/signoff.csv``. The other 27 checks passed. Its scan shift simulation failed too, because the chain trace counted the 64 unused spare flip-flops as flip-flops on no chain:
+``make signoff`` from a clean checkout of commit a053e3b rebuilt the layout of run C (the same DEF). Its sign-off ended SIGNOFF FAIL on one item: the record check found the new bench figure ``bench_idle_latency_cycles`` missing from ``runs/signoff.csv``. The other 27 checks passed. Its scan shift simulation failed too, because the chain trace counted the 64 unused spare flip-flops as flip-flops on no chain:
 
 .. code-block:: text
 
