@@ -285,7 +285,7 @@ The first pass took ``clk`` in on the south edge at x = 17.6 um. The farthest re
 - ``ring_clk``. Its 658 registers sit with the ring node, and its pin stays on the south edge with the ring ports. At 10 ns it has no latency target.
 - Wire estimate. The tree is sized on M5 wire (19 ohm/um), not on the platform's default of about 51 ohm/um.
 
-The targets at SS are a mean insertion delay of at most 300 ps and at most 30 ps of skew. ``flow/clock_report.tcl`` writes the arrivals of each group and the stages of the latest register's clock path from the extracted final layout.
+The entry is placed by ``flow/pins.tcl``, the root and tree buffers are the builder's arguments in ``flow/backend_config.mk``, and ``flow/cts_pre.tcl`` sets the wire estimate. No trunk is placed by hand. The targets at SS are a mean insertion delay of at most 300 ps and at most 30 ps of skew. ``flow/clock_report.tcl`` writes the arrivals of each group and the stages of the latest register's clock path from the extracted final layout.
 
 Timing budgets
 --------------
