@@ -1,7 +1,7 @@
 # BACK END
 # The later DESIGN_CONFIG on the command line wins, so the stock steps read
-# flow/backend_config.mk, which includes flow/config.mk.
-BACKEND = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/backend_config.mk
+# flow/backend_config.mk, which includes flow/config.mk (a variant's own, by default these).
+BACKEND = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BACKEND_CONFIG)
 BACKEND_LOGS := $(ORFS_HOME)/logs/asap7/$(TOP)/base
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(TOP)_final.def
@@ -19,8 +19,8 @@ clean: clean-backend
 clean-backend:
 	rm -rf $(FINAL_DIR) $(ROUTED_PICTURE) $(BUILD)/picture_routed.log
 
-BACKEND_SETTINGS = flow/config.mk flow/backend_config.mk flow/stage_report.tcl
-CTS_INPUTS = $(PLACED_DEF) constraints/rpe_func.sdc $(BACKEND_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl
+BACKEND_SETTINGS = flow/config.mk flow/backend_config.mk flow/stage_report.tcl $(FLOW_EXTRA_INPUTS)
+CTS_INPUTS = $(PLACED_DEF) $(FUNC_SDC) $(BACKEND_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS = $(DEF_DIR)/4_1_cts.def $(BACKEND_SETTINGS) flow/global_route_post.tcl
 ROUTE_INPUTS = $(DEF_DIR)/5_1_grt.def $(RESULTS)/route.guide $(BACKEND_SETTINGS)
 FINAL_INPUTS = $(DEF_DIR)/5_3_fillcell.def $(BACKEND_SETTINGS) flow/final_pre.tcl flow/final_post.tcl flow/clock_report.tcl \

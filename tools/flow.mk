@@ -15,7 +15,7 @@ $(NETLIST): $(STAMPS)/synth.hash
 	SYNTH_OUT=$(@D) SYNTH_NETLIST=$@ SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
 	SYNTH_RTL='$(addprefix $(SOURCES)/,$(notdir $(SYNTH_RTL)))' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' \
-	SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SYNTH_SDC=constraints/rpe_func.sdc \
+	SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH) tools/synth.tcl 2>&1 | tee $(@D)/synth.log; \
 	echo "synth $$(( $$(date +%s) - start )) s" >> $(BUILD)/times.txt
@@ -23,7 +23,7 @@ $(NETLIST): $(STAMPS)/synth.hash
 
 # LAYOUT
 # The stock flow runs each step of its own: the stamps above decide which steps are redone.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(CURDIR)/$(ORFS_HOME) OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(DONT_USE)' ASAP7_USE_VT='$(THRESHOLDS)' \
   RPE_NETLIST=$(CURDIR)/$(NETLIST) RPE_ROOT=$(CURDIR)
@@ -44,7 +44,7 @@ $(BUILD)/place.done: $(STAMPS)/place.hash
 	ODB_FILE=$(PLACED_ODB) VERILOG_FILE=$(CURDIR)/$(PLACED_NETLIST) \
 	  $(PNR) -exit flow/write_netlist.tcl > $(BUILD)/write_netlist.log 2>&1 && \
 	CHECK_ODB=$(PLACED_ODB) CHECK_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
-	CHECK_SDC=constraints/rpe_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) RPE_SCAN_FREE=1 \
+	CHECK_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) RPE_SCAN_FREE=1 \
 	  $(PNR) -exit flow/check_place.tcl 2>&1 | tee $(BUILD)/check_place.log && \
 	echo "place $$(( $$(date +%s) - start )) s" >> $(BUILD)/times.txt
 	@touch $@
