@@ -3,6 +3,15 @@ BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
 THREADS := 4
 
+# VARIANT
+# A speed grade builds in a folder of its own with its own constraints and layout settings
+# (mk/grade.mk). The defaults are the frozen block's.
+FUNC_SDC ?= constraints/rpe_func.sdc
+FLOW_CONFIG ?= flow/config.mk
+BACKEND_CONFIG ?= flow/backend_config.mk
+# Further files that a variant's layout settings read, hashed into every layout stage
+FLOW_EXTRA_INPUTS ?=
+
 # RTL
 # The package comes first. The behavioural clock gate of the RTL is replaced by
 # flow/rpe_clock_gate.sv, which instantiates the kit's integrated clock gate.
@@ -19,8 +28,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 # Synthesis maps to RVT and LVT only. The layout's repair may also take SLVT on late paths,
 # and the placement check holds SLVT to at most 35% of the cells.
-SYNTH_THRESHOLDS := RVT LVT
-THRESHOLDS := $(SYNTH_THRESHOLDS) SLVT
+SYNTH_THRESHOLDS ?= RVT LVT
+THRESHOLDS := $(SYNTH_THRESHOLDS) $(filter-out $(SYNTH_THRESHOLDS),SLVT)
 slow_libs = $(foreach vt,$(1),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 SYNTH_LIBS := $(call slow_libs,$(SYNTH_THRESHOLDS))
 SLOW_LIBS := $(call slow_libs,$(THRESHOLDS))
@@ -66,10 +75,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-SYNTH_INPUTS = $(SYNTH_RTL) $(GATE_RTL) constraints/rpe_func.sdc tools/synth.tcl tools/flow.mk
-FLOORPLAN_INPUTS = $(NETLIST) constraints/rpe_func.sdc flow/config.mk \
+SYNTH_INPUTS = $(SYNTH_RTL) $(GATE_RTL) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
+FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_EXTRA_INPUTS) \
   $(addprefix flow/,plan.tcl outline.tcl scan_swap.tcl pins.tcl macro_place.tcl keepout.tcl tapcell.tcl pdn.tcl)
-PLACE_INPUTS = $(DEF_DIR)/2_4_floorplan_pdn.def constraints/rpe_func.sdc flow/config.mk \
+PLACE_INPUTS = $(DEF_DIR)/2_4_floorplan_pdn.def $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_EXTRA_INPUTS) \
   $(addprefix flow/,scan_stitch.tcl scan_enable_tree.tcl spare_cells.tcl clear_blockages.tcl global_place_post.tcl check_place.tcl \
   resize_post.tcl detail_place_post.tcl report_timing.tcl)
 
@@ -95,6 +104,8 @@ include tools/views.mk
 include mk/eco.mk
 include mk/eco_layout.mk
 include tools/eco.mk
+include mk/grade.mk
+include mk/reproduce.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(ORFS_HOME) $(DEF_DIR) $(STAMPS) $(BUILD)/*.done $(BUILD)/*.log $(PICTURE) $(PICTURE_SMALL)
