@@ -1,0 +1,2 @@
+# CLOCK TREE AND HOLD REPAIR
+# The frozen block's settings apply.
