@@ -369,3 +369,7 @@ The change order is the ECO level of the block. It is described here so that the
 - With ``SALT`` at 0 the block gives exactly the results of the frozen block.
 
 The change is made on the frozen routed database, and its new cells take the places of spare cells. The outline, pins and macro placement do not change, so the top's floorplan stays valid. The change order was signed off in the same release run (SIGNOFF PASS): setup +16.0 ps at SS, hold +13.5 ps at FF, IR drop 1.88%, no start cell moved. The record "Salt change order on the frozen layout" gives the instances changed and the timing before and after. The hand-off views of the change order use the same pin map, and its clock arrival at the port registers is within 0.1 ps of the frozen block's mean.
+
+The change order's views time its setup at SS at +9.8 ps, against +16.0 ps in its sign-off, on the same layout with the same constraints, derates and uncertainty. The difference comes from the parasitics. The views use the layout tool's own extraction, which has no via resistance and about 8% more wire capacitance than the sign-off's (88.0 against 81.6 pF in all), and with it the mean ``clk`` arrival at SS is 256.6 ps instead of 263.1 ps. The worst endpoint is ``u_probe.g_lane[2].u_lane.issue[7]`` in both, on a path through one of the change order's new XOR gates. With the views' parasitics the data path from ``current[25]`` is 5.6 ps slower, and that path (+17.5 ps in the sign-off) becomes the worst in place of the one from ``walk_yz_term[2]``. Its launch clock leaves the capture clock's branch earlier, so it gets 11.8 ps of reconvergence credit where the sign-off's worst path gets 29.3 ps. The sign-off's timer on the views' parasitics gives +11.0 ps, and the layout tool's own timer gives 1.2 ps less on the same path. Hold differs as well (+15.2 against +13.5 ps at FF). The sign-off's worst hold path starts at ``axi_rdata[43]``, and the views give it +15.9 ps.
+
+The sign-off figures are the block's margins, and the hold slack at the AXI inputs is the sign-off's +13.5 ps. The views are for the top's own timing, which will see the block's worst internal setup path at about +9.8 ps. That figure comes from the views' extraction and is not a miss of the released block.

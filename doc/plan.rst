@@ -274,7 +274,7 @@ Signals route on M1 to M7, and M8 and M9 carry power only. The power grid has M1
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree serves about 8,850 register clock pins, 129 integrated clock gates and 28 macro clock pins (12 on the 256x128 macros, a read and a write clock on each 64x64 macro). Almost every register sits in the band between the top of the south tier (y = 86 um) and the north edge, across the whole width from x = 4 to 271 um. The accumulator banks sit in the north-east corner of that band. Their mean position, measured in the placement of the first full pass, is (118, 116) um.
+The ``clk`` tree serves about 8,850 register clock pins, 129 integrated clock gates and 28 macro clock pins (12 on the 256x128 macros, a read and a write clock on each 64x64 macro). Almost every register sits in the band between the top of the south tier (y = 86 um) and the north edge, across the whole width from x = 4 to 271 um. In the frozen layout (final DEF of ``build/flow``) the mean position of all 9,526 register clock pins of both clocks is (118, 116) um, and that of the 8,836 ``clk`` register pins is (121, 114) um, near the middle of the band. The accumulator banks sit in the north-east corner of the band, at x = 182 to 273 um and y = 143 to 171 um, and the aggregator's 2,601 registers below them have their mean at (214, 121) um.
 
 The first pass took ``clk`` in on the south edge at x = 17.6 um. The farthest register was then 424 um of Manhattan wire away, behind the macro tier, and the mean insertion delay was 394 ps (42% of the period) with 29 ps of skew.
 

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is signed off at both levels. ``make signoff`` ran from a clean checkout of commit c2d3d60 in a new build folder, with no HOME of its own. It rebuilt the frozen block from the RTL to GDS, signed it off, applied the change order to that layout, signed the result off, and ran the project's own scripts on each level. It ended with exit 0 after 3,811 s (63 min 31 s): about 4 min for the frozen layout, 26 min for its sign-off with 8 jobs, 3 min for the change order's sources, synthesis, patch and layout, and 30 min for its sign-off. The floorplan checks and the simulations took the rest.
+Release 1.0 is commit c2d3d60, and it is signed off at both levels. ``make signoff`` ran from a clean checkout of that commit in a new build folder, with no HOME of its own. It rebuilt the frozen block from the RTL to GDS, signed it off, applied the change order to that layout, signed the result off, and ran the project's own scripts on each level. It ended with exit 0 after 3,811 s (63 min 31 s): about 4 min for the frozen layout, 26 min for its sign-off with 8 jobs, 3 min for the change order's sources, synthesis, patch and layout, and 30 min for its sign-off. The floorplan checks and the simulations took the rest.
 
 .. code-block:: text
 
@@ -64,6 +64,8 @@ Figures
    * - Frozen check
      - none
      - pins, pin order, outline unchanged; 0 start cells moved; 350 added, 154 removed (93 spares taken, 61 swept gates), 7 resized, 836 nets rerouted
+
+The synthesized count takes every standard cell of the synthesized netlist, macros aside, and the placed count leaves out fill and tap cells. The sign-off's size check also leaves out buffers and tie cells. It counts 39,663 cells for the frozen block (127 buffers and 2 ties fewer) and 39,939 for the change order (120 buffers and 2 ties fewer). The frozen block's difference equals its number of clock gates (129) only by chance, and the check does count the clock gates.
 
 The "removed" count of the frozen check takes in the spares that the change renamed to their new cells, so it is larger than the 63 cells that left the layout.
 
