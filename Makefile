@@ -129,7 +129,7 @@ early: $(BUILD)/place.done
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off, then the layout through placement and its checks, then the
-# change order's level.
+# change order's level and the speed grade's.
 ci:
 	python3 model/gen_cases.py --check
 	$(MAKE) macro-libs
@@ -137,6 +137,7 @@ ci:
 	$(MAKE) latency-sim
 	$(MAKE) place check-floorplan equivalence early
 	$(MAKE) ci-eco
+	$(MAKE) ci-grade
 
 # The change order's level: its patched copy's function checks and its constraints on the
 # synthesized netlist of the patched RTL.
@@ -144,3 +145,12 @@ ci:
 ci-eco: build/eco/flow/synth/$(TOP)_synth.v
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 	signoff run signoff/$(TOP)_eco.toml --early build/eco/flow/synth/$(TOP)_synth.v
+
+# The speed grade's lock, design and bench checks, its constraint files, and its constraints and
+# taps on its placed design.
+.PHONY: ci-grade
+ci-grade: build/eco/src.done
+	signoff run signoff/$(TOP)_1g2.toml --only lock,design,bench --out build/signoff/ci_1g2
+	$(MAKE) grade-check-constraints
+	$(MAKE) grade-place grade-check-floorplan
+	signoff run signoff/$(TOP)_1g2.toml --early build/1g2/flow/def/3_5_place_dp.def --out build/signoff/ci_1g2_early

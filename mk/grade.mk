@@ -42,3 +42,11 @@ path-classes:
 	  $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/grade/path_classes.tcl RUN_LOG_NAME_STEM=path_classes_$(CLASS_STAGE) \
 	  > /dev/null || { tail -20 $(BACKEND_LOGS)/path_classes_$(CLASS_STAGE).log; exit 1; }
 	@cat $(CLASS_OUT)
+
+# FLOORPLAN AND SCAN TARGETS ON THE FINAL LAYOUT
+.PHONY: check-floorplan-final
+check-floorplan-final: $(BUILD)/final.done
+	CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' CHECK_DEF=$(FINAL_DEF) CHECK_CONFIG=flow/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan_final.log.tmp
+	@grep -q "Floorplan check: all items passed" $(BUILD)/check_floorplan_final.log.tmp
+	@mv $(BUILD)/check_floorplan_final.log.tmp $(BUILD)/check_floorplan_final.log

@@ -34,13 +34,38 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 verdict_of = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null || echo none
 
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+# LEVELS
+# make signoff takes the frozen block, its change order and the speed grade in turn, and LEVEL
+# (frozen, eco or 1g2) on the command line takes one. It fails unless the frozen block and the
+# change order pass. The speed grade's verdict is reported apart: it may stay open with its
+# pending rows, but a failed check or script of the grade fails the target too.
+SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),frozen eco 1g2)
+SIGNOFF_SUMMARY := build/signoff/levels.txt
+
+ifneq ($(filter signoff signoff-frozen,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build/flow)
 $(error the sign-off configuration reads the layout under build/flow, not $(BUILD))
 endif
+ifneq ($(filter-out frozen eco 1g2,$(SIGNOFF_LEVELS)),)
+$(error LEVEL is frozen, eco or 1g2, not '$(LEVEL)')
+endif
 endif
 
-signoff: $(BUILD)/final.done $(POWER_LIBS)
+.PHONY: signoff-frozen signoff-1g2
+signoff: $(POWER_LIBS)
+	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) && rm -f $(SIGNOFF_SUMMARY)
+	@$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory signoff-$(level); \
+	  echo "$(level) $$?" >> $(SIGNOFF_SUMMARY);)
+	@failed=""; while read level status; do \
+	  case $$level in frozen) run=$(SIGNOFF_OUT);; eco) run=$(ECO_SIGNOFF_OUT);; 1g2) run=$(GRADE_SIGNOFF_OUT);; esac; \
+	  verdict=$$($(call verdict_of,$$run/report.json)); \
+	  echo "make signoff: $$level: sign-off $$verdict, level target $$([ $$status = 0 ] && echo passed || echo failed)"; \
+	  [ $$status = 0 ] || failed="$$failed $$level"; \
+	done < $(SIGNOFF_SUMMARY); \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+	@echo "make signoff: every level taken passed its target"
+
+signoff-frozen: $(BUILD)/final.done $(POWER_LIBS)
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_OUT)/report.json
 	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
 	python3 scripts/bump_sources.py $(FINAL_DEF) --check $(BUMP_SOURCES) || echo bump-sources >> $(SIGNOFF_FAILED)
@@ -49,9 +74,8 @@ signoff: $(BUILD)/final.done $(POWER_LIBS)
 	  [ "$$verdict" = PASS ] || echo "verdict $$verdict" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(FINAL_NETLIST) || echo scan-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory reset-sim SIM_NETLIST=$(FINAL_NETLIST) || echo reset-sim >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory signoff-eco || echo "change order" >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
-	@echo "make signoff: every part passed at both levels"
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "frozen block sign-off failed:" $$(cat $(SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
+	@echo "make signoff-frozen: every part passed"
 
 # SIGN-OFF OF THE CHANGE ORDER
 # The change order is applied to the frozen final layout above and judged on its own, with the
@@ -81,3 +105,28 @@ eco-check-floorplan: build/eco/final.done
 	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee build/eco/check_floorplan.log.tmp
 	@grep -q "Floorplan check: all items passed" build/eco/check_floorplan.log.tmp
 	@mv build/eco/check_floorplan.log.tmp build/eco/check_floorplan.log
+
+# SIGN-OFF OF THE SPEED GRADE
+# The grade is laid out anew in the change order's die and pins, and judged with the same
+# scripts. Its verdict may be open, with only the rows of signoff/pending that name it.
+GRADE_SIGNOFF_OUT := build/signoff/$(TOP)_1g2
+GRADE_SIGNOFF_FAILED := $(GRADE_SIGNOFF_OUT).failed
+GRADE_FINAL := build/1g2/flow/final
+GRADE_FINAL_DEF := $(GRADE_FINAL)/$(TOP)_final.def
+GRADE_FINAL_NETLIST := $(GRADE_FINAL)/$(TOP)_final.v
+
+signoff-1g2: build/eco/final.done $(POWER_LIBS)
+	@mkdir -p $(dir $(GRADE_SIGNOFF_FAILED)) && rm -f $(GRADE_SIGNOFF_FAILED) $(GRADE_SIGNOFF_OUT)/report.json
+	$(MAKE) --no-print-directory grade-final || echo layout >> $(GRADE_SIGNOFF_FAILED)
+	python3 scripts/grade_floorplan.py $(ECO_FINAL_DEF) --check grade/floorplan.def || echo floorplan-def >> $(GRADE_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory grade-check-constraints || echo constraints >> $(GRADE_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory grade-check-floorplan-final || echo check-floorplan >> $(GRADE_SIGNOFF_FAILED)
+	python3 scripts/bump_sources.py $(GRADE_FINAL_DEF) --check $(BUMP_SOURCES) || echo bump-sources >> $(GRADE_SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_1g2.toml -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(GRADE_SIGNOFF_FAILED)
+	@verdict=$$($(call verdict_of,$(GRADE_SIGNOFF_OUT)/report.json)); echo "speed grade sign-off verdict: $$verdict"; \
+	  [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || echo "verdict $$verdict" >> $(GRADE_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory grade-scan-sim SIM_NETLIST=$(GRADE_FINAL_NETLIST) SIM_STITCH_REPORT= \
+	  || echo scan-sim >> $(GRADE_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory grade-reset-sim SIM_NETLIST=$(GRADE_FINAL_NETLIST) || echo reset-sim >> $(GRADE_SIGNOFF_FAILED)
+	@if [ -s $(GRADE_SIGNOFF_FAILED) ]; then echo "speed grade sign-off failed:" $$(cat $(GRADE_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
+	@echo "make signoff-1g2: every part passed, sign-off $$($(call verdict_of,$(GRADE_SIGNOFF_OUT)/report.json))"

@@ -86,6 +86,18 @@ check [expr {abs($aspect - $target_aspect) < 0.01 && abs($die_aspect - $target_a
   [format "core %.3f x %.3f um (%.3f:1), die %.3f x %.3f um (%.3f:1)" \
   [um [$core dx]] [um [$core dy]] $aspect [um [$die dx]] [um [$die dy]] $die_aspect]
 
+# THRESHOLD VOLTAGE
+# SLVT cells may make up at most 35% of the standard cells, taps and fill left out.
+set slvt_cells 0
+foreach inst $cells {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {[llength $cells] ? 100.0 * $slvt_cells / [llength $cells] : 100.0}]
+check [expr {[llength $cells] && $slvt_share <= 35.0}] "SLVT share" \
+  [format "%d of %d standard cells (%.1f%%), at most 35%%" $slvt_cells [llength $cells] $slvt_share]
+
 # KEEP-OUT
 lassign $keepout_share share_x share_y
 set centre_x [expr {[$die xMin] + round($share_x * [$die dx])}]
