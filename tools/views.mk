@@ -25,20 +25,20 @@ $(VIEWS)/$(TOP).lef: $(VIEWS_ODB) flow/views/abstract.tcl
 	$(call views_session,VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@,flow/views/abstract.tcl,abstract)
 
 # TIMING MODELS
-$(VIEWS)/lib/$(TOP)_%.lib: $(VIEWS)/spef/$(TOP)_%.spef $(VIEWS_ODB) constraints/$(TOP)_func.sdc \
+$(VIEWS)/lib/$(TOP)_%.lib: $(VIEWS)/spef/$(TOP)_%.spef $(VIEWS_ODB) constraints/$(VIEWS_SDC_STEM)_func.sdc \
   flow/views/load.tcl flow/views/model.tcl $(POWER_LIBS)
 	@mkdir -p $(@D)
 	$(call views_session,RPE_MODEL_VIEW=1 VIEWS_LIBS='$(call views_libs,$*)' VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$< \
-	  VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_SDC_OUT=$(@D)/$(TOP)_$*.sdc VIEWS_LIBRARY=$(TOP)_$* VIEWS_LIBERTY=$@,flow/views/model.tcl,model_$*)
+	  VIEWS_SDC=constraints/$(VIEWS_SDC_STEM)_func.sdc VIEWS_SDC_OUT=$(@D)/$(TOP)_$*.sdc VIEWS_LIBRARY=$(TOP)_$* VIEWS_LIBERTY=$@,flow/views/model.tcl,model_$*)
 
 # TIMING OF EACH MODE AND CORNER
 views_mode = $(word 1,$(subst _, ,$(1)))
 views_corner = $(word 2,$(subst _, ,$(1)))
 
-$(VIEWS)/timing/%.row: $(VIEWS_SPEFS) $(VIEWS_ODB) $(VIEWS_MODES:%=constraints/$(TOP)_%.sdc) \
+$(VIEWS)/timing/%.row: $(VIEWS_SPEFS) $(VIEWS_ODB) $(VIEWS_MODES:%=constraints/$(VIEWS_SDC_STEM)_%.sdc) \
   flow/views/load.tcl flow/views/timing.tcl $(POWER_LIBS)
 	@mkdir -p $(@D) $(VIEWS)/sdc
 	$(call views_session,VIEWS_LIBS='$(call views_libs,$(call views_corner,$*))' VIEWS_ODB=$(VIEWS_ODB) \
-	  VIEWS_SPEF=$(VIEWS)/spef/$(TOP)_$(call views_corner,$*).spef VIEWS_SDC=constraints/$(TOP)_$(call views_mode,$*).sdc \
+	  VIEWS_SPEF=$(VIEWS)/spef/$(TOP)_$(call views_corner,$*).spef VIEWS_SDC=constraints/$(VIEWS_SDC_STEM)_$(call views_mode,$*).sdc \
 	  VIEWS_SDC_OUT=$(VIEWS)/sdc/$(TOP)_$*.sdc VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
 	  VIEWS_REPORT=$(@D)/$*.rpt VIEWS_ROW=$@,flow/views/timing.tcl,timing_$*)
