@@ -1,17 +1,21 @@
 # HAND-OFF VIEWS
-# LEVEL=frozen takes the signed-off layout and LEVEL=eco the change order's. The IR result
-# comes from the last whole sign-off run of the same layout.
+# LEVEL=frozen takes the signed-off layout, LEVEL=eco the change order's and LEVEL=1g2 the
+# speed grade's. The IR result comes from the last whole sign-off run of the same layout.
 LEVEL ?= frozen
 VIEWS_FROM_frozen := build/flow/final
 VIEWS_FROM_eco := build/eco/final
+VIEWS_FROM_1g2 := build/1g2/flow/final
 VIEWS_RUN_frozen := build/signoff/$(TOP)
 VIEWS_RUN_eco := build/signoff/$(TOP)_eco
+VIEWS_RUN_1g2 := build/signoff/$(TOP)_1g2
 VIEWS_FROM = $(VIEWS_FROM_$(LEVEL))
 VIEWS_RUN ?= $(VIEWS_RUN_$(LEVEL))
+# The constraint files of the level: constraints/STEM_func.sdc and STEM_shift.sdc
+VIEWS_SDC_STEM := $(if $(filter 1g2,$(LEVEL)),$(TOP)_1g2,$(TOP))
 
 ifneq ($(filter views clean-views,$(MAKECMDGOALS)),)
 ifeq ($(VIEWS_FROM),)
-$(error LEVEL is frozen or eco, not '$(LEVEL)')
+$(error LEVEL is frozen, eco or 1g2, not '$(LEVEL)')
 endif
 endif
 
@@ -21,7 +25,7 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_ODB := $(VIEWS_FROM)/$(TOP)_final.odb
 VIEWS_DEF := $(VIEWS_FROM)/$(TOP)_final.def
-VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS)/sdc/$(TOP)_%.sdc)
+VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS)/sdc/$(VIEWS_SDC_STEM)_%.sdc)
 VIEWS_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS)/spef/$(TOP)_%.spef)
 VIEWS_LIBERTY := $(VIEWS_CORNERS:%=$(VIEWS)/lib/$(TOP)_%.lib)
 VIEWS_ROWS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS)/timing/$(mode)_%.row))
