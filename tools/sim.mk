@@ -105,17 +105,20 @@ sim-faults:
 # FIRST-BUCKET HIT LATENCY
 # The bench is built with PROBE_LATENCY, which reads signals inside the design, so this runs
 # on the RTL only. Every run of the design description must pass and print its figures.
-LATENCY_RUNS = $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_DESIGN ?= design.json
+BENCH_DIR ?= tb
+LATENCY_RUNS = $(shell python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+  print("\n".join(a.replace(" ", ",") for a in (runs.values() if isinstance(runs, dict) else runs)))' $(BENCH_DESIGN))
 
 .PHONY: latency-sim
 latency-sim:
 	@mkdir -p $(SIM_DIR)/latency
-	@test -n "$(LATENCY_RUNS)" || { echo "latency-sim: FAIL: no bench runs in design.json"; exit 1; }
+	@test -n "$(LATENCY_RUNS)" || { echo "latency-sim: FAIL: no bench runs in $(BENCH_DESIGN)"; exit 1; }
 	@start=$$(date +%s); failed=; count=0; \
 	for run in $(LATENCY_RUNS); do \
 	  name=$$(echo $$run | sed 's/^+test=\([a-z_]*\).*/\1/'); log=$(SIM_DIR)/latency/$$name.log; \
-	  $(run_sim) +define+PROBE_LATENCY --top rpe_tb $(RTL_FILES) $(MACRO_MODELS) tb/rpe_tb_pkg.sv tb/rpe_tb_memory.sv \
-	    tb/rpe_tb.sv $$(echo $$run | tr ',' ' ') > $$log 2>&1; \
+	  $(run_sim) +define+PROBE_LATENCY --top rpe_tb $(RTL_FILES) $(MACRO_MODELS) $(BENCH_DIR)/rpe_tb_pkg.sv \
+	    $(BENCH_DIR)/rpe_tb_memory.sv $(BENCH_DIR)/rpe_tb.sv $$(echo $$run | tr ',' ' ') > $$log 2>&1; \
 	  status=$$?; $(call sim_result,$$log,FIGURE first_hit_max_cycles); \
 	  if [ -n "$$result" ]; then failed="$$failed $$name"; echo "latency-sim: $$name: FAIL: $$result"; \
 	  else echo "latency-sim: $$name: $$(grep -h 'FIGURE first_hit_m' $$log | tr '\n' ' ')"; fi; \
