@@ -12,7 +12,7 @@ GRADE_FILES = constraints/rpe_1g2_func.sdc flow/config.mk flow/backend_config.mk
 GRADE_VARS = BUILD=$(GRADE_BUILD) RTL_DIR=build/eco/src/rtl FUNC_SDC=constraints/rpe_1g2_func.sdc \
   FLOW_CONFIG=flow/grade/config.mk BACKEND_CONFIG=flow/grade/backend_config.mk \
   FLOW_EXTRA_INPUTS='$(GRADE_FILES)' SYNTH_THRESHOLDS='$(GRADE_SYNTH_THRESHOLDS)' \
-  RPE_GRADE_TRIAL=$(GRADE_TRIAL)
+  RPE_GRADE_TRIAL=$(GRADE_TRIAL) BENCH_DESIGN=grade/design.json BENCH_DIR=build/eco/src/tb
 
 .PHONY: grade-check-constraints
 grade-%: build/eco/src.done $(POWER_LIBS) FORCE
