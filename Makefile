@@ -146,11 +146,11 @@ ci-eco: build/eco/flow/synth/$(TOP)_synth.v
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 	signoff run signoff/$(TOP)_eco.toml --early build/eco/flow/synth/$(TOP)_synth.v
 
-# The speed grade's lock, design and bench checks, its constraint files, and its constraints and
-# taps on its placed design.
+# The speed grade's lock, design and bench checks, its constraint files, its first-hit latency,
+# and its constraints and taps on its placed design.
 .PHONY: ci-grade
 ci-grade: build/eco/src.done
 	signoff run signoff/$(TOP)_1g2.toml --only lock,design,bench --out build/signoff/ci_1g2
-	$(MAKE) grade-check-constraints
+	$(MAKE) grade-check-constraints grade-latency-sim
 	$(MAKE) grade-place grade-check-floorplan
 	signoff run signoff/$(TOP)_1g2.toml --early build/1g2/flow/def/3_5_place_dp.def --out build/signoff/ci_1g2_early
