@@ -50,3 +50,9 @@ check-floorplan-final: $(BUILD)/final.done
 	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan_final.log.tmp
 	@grep -q "Floorplan check: all items passed" $(BUILD)/check_floorplan_final.log.tmp
 	@mv $(BUILD)/check_floorplan_final.log.tmp $(BUILD)/check_floorplan_final.log
+
+# HOLD BUFFERS BY ENDPOINT CLASS
+# make hold-buffers for a level's final netlist (grade-hold-buffers for the grade)
+.PHONY: hold-buffers
+hold-buffers: $(BUILD)/final.done
+	python3 scripts/hold_buffers.py $(FINAL_NETLIST) --cells $(KIT_MODELS) --macros $(MACRO_MODELS) | tee $(BUILD)/hold_buffers.txt

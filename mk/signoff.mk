@@ -126,7 +126,7 @@ signoff-1g2: build/eco/final.done $(POWER_LIBS)
 	signoff run signoff/$(TOP)_1g2.toml -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(GRADE_SIGNOFF_FAILED)
 	@verdict=$$($(call verdict_of,$(GRADE_SIGNOFF_OUT)/report.json)); echo "speed grade sign-off verdict: $$verdict"; \
 	  [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || echo "verdict $$verdict" >> $(GRADE_SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory grade-scan-sim SIM_NETLIST=$(GRADE_FINAL_NETLIST) SIM_STITCH_REPORT= \
+	$(MAKE) --no-print-directory grade-scan-sim SIM_NETLIST=$(GRADE_FINAL_NETLIST) \
 	  || echo scan-sim >> $(GRADE_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory grade-reset-sim SIM_NETLIST=$(GRADE_FINAL_NETLIST) || echo reset-sim >> $(GRADE_SIGNOFF_FAILED)
 	@if [ -s $(GRADE_SIGNOFF_FAILED) ]; then echo "speed grade sign-off failed:" $$(cat $(GRADE_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
