@@ -69,7 +69,7 @@
     "plusargs": {
       "test=workload,seed=1": "+test=workload +seed=1 +cases=build/eco/src/tests/cases",
       "test=random,seed=1,pool_stall=30,arready_stall=30,rvalid_stall=30,ring_gap=25": "+test=random +seed=1 +pool_stall=30 +arready_stall=30 +rvalid_stall=30 +ring_gap=25 +cases=build/eco/src/tests/cases",
-      "test=reset_core,seed=2,pool_stall=20,arready_stall=20,rvalid_stall=20": "+test=reset_core +seed=2 +pool_stall=20 +arready_stall=20 +rvalid_stall=20 +cases=build/eco/src/tests/cases",
+      "test=reset_core,seed=2,pool_stall=20,arready_stall=20,rvalid_stall=20,ring_gap=20": "+test=reset_core +seed=2 +pool_stall=20 +arready_stall=20 +rvalid_stall=20 +ring_gap=20 +cases=build/eco/src/tests/cases",
       "test=reset_ring,seed=3,pool_stall=10,ring_gap=40": "+test=reset_ring +seed=3 +pool_stall=10 +ring_gap=40 +cases=build/eco/src/tests/cases",
       "test=displaced,seed=4,arready_stall=10,rvalid_stall=10": "+test=displaced +seed=4 +arready_stall=10 +rvalid_stall=10 +cases=build/eco/src/tests/cases",
       "test=overlap,seed=5,pool_stall=60": "+test=overlap +seed=5 +pool_stall=60 +cases=build/eco/src/tests/cases",
