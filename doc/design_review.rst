@@ -132,3 +132,43 @@ What held
 ---------
 
 The review found no fault in the memory organization (2,048 hash slots, 1,024 rows of 256 bits, 64 points of 32 channels at 16 bits), the six-cycle first-bucket-hit table, the one-cycle forwarding loop, the 64-tag window under a long ``pool_ready`` stall, the 256-cycle hash clear, or scan chains that each stay within one clock. The floorplan figures held as well: the core of about 271 x 169 um with its 236.6 um macro tier, 2.7 um between the keep-out's halo and the channel mouths, the pin counts per edge, the port budgets of 534, 489 and 394 ps, and the cell total of about 49,500.
+
+Speed grade 1.2 GHz
+-------------------
+
+The plan for the 1.2 GHz grade (plan, Speed grade 1.2 GHz) was reviewed against the flow and the records of release 1.0 before its first run. Each finding below names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 34 24 20
+
+   * - ID
+     - Finding
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - The 1.0 flow sizes the outline from the synthesized cell area and lets the pin placer choose the pins.
+     - A netlist above about 6,114 um2 of cells at 833 ps gives a 48,977 um2 die, and any new placement gives new pin positions, so the grade would not drop into the change order's place in the SoC floorplan.
+     - The die, the core rows and every signal pin come from the change order's final DEF, written once into ``grade/floorplan.def`` by ``scripts/grade_floorplan.py`` and read by the flow as its floorplan. The utilization is reported, not set.
+     - The sign-off's frozen table (pins, pin order and outline against the change order's final DEF), and the generator's comparison with the change order's final DEF in ``make signoff``
+   * - SG-2
+     - The constraints hold eight ``set_max_delay 937`` bounds and a scan port budget of a third of 937 ps.
+     - At 833 ps the crossings and reset inputs would pass with bounds longer than the period, and the scan ports would keep a budget of another period.
+     - The grade has its own functional and shift constraints, in which the period is set once and the bounds and the scan budget follow from it.
+     - The locked ``max_delay_ns`` of 0.833 in the sign-off, and ``make grade-check-constraints``
+   * - SG-3
+     - The 1.0 records give no full hash of either final DEF.
+     - A rebuild of 1.0 cannot be compared with the release.
+     - The hashes of both final DEFs and GDS files are recorded, and ``make reproduce`` rebuilds both levels and compares them. The GDS is compared with its write dates set to zero, since the merge stamps them.
+     - ``make reproduce`` (run record "Release 1.0", Reproduction)
+   * - SG-4
+     - An RTL-to-RTL proof of the same kind of timing change did not finish within 25 minutes at 1.0.
+     - An RTL change for timing could be accepted on a proof that never ends.
+     - An RTL change of the grade is accepted on the sign-off's equiv and rtl checks, the bench, the latency check and equal pooled words, and its RTL-to-RTL proof runs with a stated time budget and is recorded either way.
+     - The grade closed without an RTL change, so no proof was needed (run record "Speed grade 1.2 GHz")
+   * - SG-5
+     - A grade that stays pending gives SIGNOFF OPEN, which ``make signoff`` treats as a failure.
+     - An open grade would fail the release of the two signed-off levels.
+     - ``make signoff`` fails unless the frozen block and the change order pass, and reports the grade's verdict apart. An open grade with only its listed pending rows passes the target, and a failed check of the grade fails it.
+     - The release run of ``make signoff``
