@@ -94,6 +94,16 @@ proc rpe_port_centre {net} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc rpe_sink_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set members {}
 set entry {}
 set exit {}
@@ -112,6 +122,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set port [$block findBTerm "scan_out\[$index\]"]
   set net [$port getNet]
   set tail $port
+  set tail_open 1
   set chain {}
   while {1} {
     if {$net eq "NULL"} {
@@ -128,8 +139,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {[rpe_is_repeater $inst]} {
       lappend links $inst
       set tail_pin [$inst findITerm A]
-      if {![llength $chain]} {
+      # The tail moves back only over repeaters that drive nothing but the scan output's path:
+      # a repeater that also drives logic stays wired as it is.
+      if {![llength $chain] && $tail_open && [rpe_sink_count $net] == 1} {
         set tail $tail_pin
+      } else {
+        set tail_open 0
       }
       set net [$tail_pin getNet]
       continue
