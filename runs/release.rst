@@ -84,3 +84,57 @@ These differ from the sign-off's figures by up to 6 ps, because the views time o
 What was not checked: DRC ran on the windows that the sign-off draws (101 of 504), and LVS traced metal to the cells' pins, since ASAP7 has no LVS deck. Power and IR drop rest on typical-only SRAM views and are estimates.
 
 Commits after c2d3d60 change only documents, run records, log excerpts and a comment in ``scripts/views.py``, none of which is an input of the layout or of the sign-off.
+
+Reproduction
+------------
+
+The final layouts of release 1.0 are recorded by their sha256 in ``runs/release_1.0.sha256``, and ``make reproduce`` removes ``build/flow`` and ``build/eco``, rebuilds both levels and compares them with ``scripts/layout_hash.py``. The DEF is compared as written. The GDS merge writes the time of writing into the BGNLIB and BGNSTR records of the GDS, so a GDS is compared with those dates set to zero. The raw sha256 of a GDS differs from one build to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - sha256 (GDS with its dates set to zero)
+   * - Frozen block, final DEF
+     - 5453badf4de4476c7378161b35aa85b6dd36cb06dc68990a6aaf3e8c92337435
+   * - Frozen block, final GDS
+     - 8f2858ee71fc717f977142a4987e0ae7cf6c2a9d31d4e6db4744f5cf2892dc10
+   * - Change order, final DEF
+     - fb0247de45f8d6bddad992207fb76af80587284c471353e0b0022d38865436c5
+   * - Change order, final GDS
+     - f45600582843cf15eead8990380f5cc75f55bde5d5ad28290a5ad24cf8fec021
+
+Each rebuild below ran from a clean checkout in a new build folder, with no HOME of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rebuild
+     - Command, time
+     - DEF
+     - GDS, raw sha256 (frozen, change order)
+   * - Release run, commit c2d3d60
+     - ``make signoff``
+     - both equal
+     - 83e36a4a..., c1e55981...
+   * - Commit 003bb9c, before any change for the speed grade
+     - ``make final eco-final``, 469 s
+     - both equal
+     - dad11f0e..., c7cbe72b...
+   * - Commit adcf48f, after the build rules took their variables
+     - ``make reproduce``, 552 s for the layouts
+     - both equal
+     - 52d2f8eb..., 7b1f4737...
+
+In every rebuild both DEFs are equal to the release's, and both GDS files are equal once their dates are set to zero. A clean-checkout ``make signoff`` of 003bb9c elsewhere gave the same DEF hashes, with the raw GDS hashes 2f29b11d4c2e3577ca7469ee5556b331118c94195ee5a131b1a7e431f1ff1526 and d613572f8c3fd47fe4eccfb3c87bcb059bbdad197720ae659dd623bf710e8c7a, which no rebuild can repeat because of the dates.
+
+.. code-block:: text
+
+   reproduce: both levels rebuilt in 552 s
+   layout_hash: equal def 5453badf4de4476c7378161b35aa85b6dd36cb06dc68990a6aaf3e8c92337435 build/flow/final/rpe_final.def
+   layout_hash: equal gds 8f2858ee71fc717f977142a4987e0ae7cf6c2a9d31d4e6db4744f5cf2892dc10 build/flow/final/rpe_final.gds
+   layout_hash: equal def fb0247de45f8d6bddad992207fb76af80587284c471353e0b0022d38865436c5 build/eco/final/rpe_final.def
+   layout_hash: equal gds f45600582843cf15eead8990380f5cc75f55bde5d5ad28290a5ad24cf8fec021 build/eco/final/rpe_final.gds
+   layout_hash: PASS: 4 of 4 equal
+
+The check was seen to fail on a changed hash (``FAIL def ... recorded 0000badf...``), on an unreadable line and on a truncated GDS (``no ENDLIB record``).
