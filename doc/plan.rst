@@ -404,6 +404,77 @@ That is 286 cells, with a tie-low cell for every four of them. Every input is ti
 
 The change is an ECO on the frozen routed database, at the same limits, with the outline, pins and macro placement unchanged. Its record gives the instances changed and the WNS before and after.
 
+Speed grade 1.2 GHz
+-------------------
+
+The grade pairs the block with LPDDR5X-9600 memory, so the core clock is one eighth of 9,600 MT/s, 1.2 GHz (833 ps). It hardens the change order's function (the frozen RTL with the patches in ``eco/``, salt included) as a new layout in the change order's die, keep-out, pins and pin order. The two 1.0 levels stay as they are.
+
+Budgets
+~~~~~~~
+
+The neighbours keep their budgets in ps, so the block's share of each port path shrinks by the 104 ps that the period loses. The uncertainty stays at 28 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside at 833 ps
+     - At 937 ps
+   * - Proposal input
+     - 375 ps
+     - 833 - 375 - 28 = 430 ps
+     - 534 ps
+   * - Pooled output
+     - 420 ps
+     - 833 - 420 - 28 = 385 ps
+     - 489 ps
+   * - AXI
+     - 515 ps
+     - 833 - 515 - 28 = 290 ps
+     - 394 ps
+   * - Ring
+     - 4 ns
+     - 5,972 ps
+     - 5,972 ps
+   * - Scan ports, functional mode
+     - a third of the period, 278 ps
+     - 527 ps
+     - 599 ps
+
+Crossings between ``clk`` and ``ring_clk`` and the two reset inputs are bounded by one core period, 833 ps. The grade's constraints (``constraints/rpe_1g2_func.sdc`` and ``rpe_1g2_shift.sdc``) set the period once and take these bounds and the scan budget from it.
+
+``pool_ready`` still steers the load enables of 258 registers and the pooled output's clock gate, now within 385 ps, and ``axi_arready`` reaches 49 registers within 290 ps. An SRAM read (240 ps with the derate) followed by one compare or one 4:1 select leaves about 560 ps for the rest of the cycle, which is enough. The accumulate, saturate and forward loop into the 64x64 banks stays in one cycle, as the requirements ask (Known risks), and it is the path with the least slack at every stage of the grade.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The grade keeps the 1.0 plan. Synthesis maps to RVT and LVT, and the flip-flops, clock gates and hold buffers are RVT. The clock tree is LVT. The repairs after placement and after the tree may take SLVT on late paths, and the floorplan check holds SLVT to at most 35% of the cells. The trial at 833 ps (run record "Speed grade 1.2 GHz") showed that RVT and LVT logic with SLVT repair closes the period, so no class is moved to SLVT as a whole. In the final layout of run C, 71.4% of the 49,189 cells are RVT, 20.8% LVT and 7.8% SLVT (3,831 cells), against 5.5% SLVT at 1.0. The LVT share of the logic rose from 16% to 26%.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as at 1.0 (Clock tree above), from the same pin. Its targets at SS stay a mean insertion delay of at most 300 ps and a register skew of at most 30 ps, and the port registers must stay within the sign-off's bound of 5% of the period, 41.7 ps, of their mean. The sign-off of run C gave a mean arrival of 255 ps at the port registers and a port skew of 15.6 ps, which meet their targets. Its register skew of 33.2 ps misses the 30 ps target (23.8 ps at 1.0, and 32.5 ps in run A with the 1.0 hooks), and setup and hold were met with it. We have not traced which branches spread it.
+
+We use no useful skew at the macro clock pins. The macros stay on the register tree, their arrivals lie within 20 ps of each other in run C, and neither the macro reads (at least +107 ps in the flow's final report) nor the writes of the accumulate loop need it.
+
+Floorplan
+~~~~~~~~~
+
+The die (276.534 x 172.800 um), core rows, macro tier, keep-out and pins are the change order's. ``scripts/grade_floorplan.py`` writes the die, the core rows and every signal pin of the change order's final DEF into ``grade/floorplan.def``, which the grade's flow reads as its floorplan, so the outline is not sized from the cell area and the pin placer does not run. The macros, the keep-out and the power grid are placed by the 1.0 hooks from the same plan figures. The utilization becomes a result, 56.1% after the floorplan and 57.8% in the routed layout of run C. With the pins fixed, the flow's first global placement does not run, so the grade's hook places the cells itself before the scan chains are stitched by location.
+
+Hold repair
+~~~~~~~~~~~
+
+At 1.0 the repair after the tree inserted 7,252 buffers, and the final netlist holds 8,668 hold buffers, 16% of its cells. 6,156 of them lie on scan-in paths. The chains were stitched by location before the tree existed, so only 2,390 of 9,446 chain neighbours shared a leaf of the tree. Neighbours on different leaves see the early and late derates on their unshared clock paths, 13 ps of skew after reconvergence credit at the median, against a clock-to-QN of 40 ps and an SI hold time of 7 ps at FF. With the 8 ps uncertainty and the 20 ps margin, 5,444 of those 7,056 links failed.
+
+- The chains are stitched again after the tree, in the order of the tree. The flip-flops of one leaf follow each other and sibling leaves follow next. Each chain keeps its ports, its clock and its length. In run C 9,024 of 9,486 neighbours share a leaf.
+- The functional endpoints are repaired first with the 20 ps margin, while the scan inputs are out of the hold checks. The scan inputs are then repaired with a margin of 12 ps. On the 1.0 layout, SI slack within 5 ps of the margin fell by at most 6.2 ps from the estimate after the tree to extraction at FF. The first sign-off of the frozen block missed by 1 ps with a 10 ps margin.
+- The kit's hold cells (HB1xp67 to HB4xp67), which the platform's dont-use list bars, are let in for those two repairs, where one cell can take the place of a run of buffers.
+- The repair after global routing still uses 20 ps for every endpoint.
+
+Run C holds 2,276 hold buffers, 4.6% of its cells, and 190 of them lie on scan-in paths. The same netlist with the 1.0 scheme needed 8,241 (run A). The longer scan links load some functional outputs, so the flow's final setup slack fell from +19.0 to +14.5 ps (runs A and C), and the hold repair takes none of the setup margin that the grade needs.
+
 Verification plan
 -----------------
 

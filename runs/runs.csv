@@ -16,3 +16,7 @@ eco_2,2026-12-20,8c0c13a,eco_final,16.0,0.0,13.5,0,n/a,7851.4,n/a,clocks slack f
 clean_a053e3b,2026-12-20,a053e3b,6_final,21.2,0.0,14.2,0,0,7833.3,53693,make signoff from a clean checkout: FAIL on the record of one new bench figure and on scan-sim (unused spares); 27 checks pass
 release_1.0_frozen,2026-12-21,c2d3d60,6_final,21.2,0.0,14.2,0,0,7833.3,53693,make signoff from a clean checkout: SIGNOFF PASS (28 pass); scan-sim reset-sim check-floorplan bump-sources pass
 release_1.0_eco,2026-12-21,c2d3d60,eco_final,16.0,0.0,13.5,0,0,7851.4,53889,same run: change order SIGNOFF PASS (29 pass); 0 start cells moved; 93 spares taken; own scripts pass; 3811 s for both levels
+grade_T,2026-12-21,dea2315 (make grade-final GRADE_TRIAL=1),6_final,19.2,0.0,11.4,0,n/a,n/a,56550,speed grade trial: 1.0 flow at 833 ps with outline from area and placed pins; sign-off slack clocks electrical pass; worst class at the tree: accumulate loop +6.7 ps
+grade_A,2026-12-21,568e640,6_final,23.8,0.0,10.7,0,0,7998.8,56099,speed grade: fixed die and pins from the change order's final DEF; full sign-off 28 pass and FAIL on record only (no row yet); 8241 hold buffers
+grade_B,2026-12-21,962d23f,6_final,n/a,n/a,n/a,0,n/a,n/a,49148,speed grade: chains along the tree and 12 ps scan margin; 2186 hold buffers; sign-off stopped after FAIL of equiv (83 registers) and of the workload on the final netlist: the stitch rewired a functional inverter
+grade_C,2026-12-21,e691026,6_final,13.5,0.0,9.1,0,0,7431.4,49189,speed grade final: full sign-off SIGNOFF PASS (28 pass) with --record; 2276 hold buffers (4.6%); SLVT 7.8%; power 53.5 mW; IR 1.97%

@@ -18,6 +18,25 @@ rpe,setup_slack_ns,0.026985
 rpe,synth_cells,39792
 rpe,timed_endpoints,42962
 rpe,wire_length_um,536636
+rpe_1g2,bench_agg_lanes,32
+rpe_1g2,bench_idle_latency_cycles,2057
+rpe_1g2,bench_proposal_cycles,3451
+rpe_1g2,bench_steady_from_ns,103676
+rpe_1g2,bench_steady_to_ns,120925
+rpe_1g2,cell_area_um2,7431.4
+rpe_1g2,core_area_um2,45425.9
+rpe_1g2,die_area_um2,47785.1
+rpe_1g2,excepted_endpoints,1396
+rpe_1g2,exceptions,18
+rpe_1g2,hold_slack_ns,0.009067
+rpe_1g2,max_delays_ns,0.833
+rpe_1g2,period_ns,0.833
+rpe_1g2,power_mw,53.4851
+rpe_1g2,proposal_cycles_at_32_lanes,3451
+rpe_1g2,setup_slack_ns,0.013509
+rpe_1g2,synth_cells,41223
+rpe_1g2,timed_endpoints,43126
+rpe_1g2,wire_length_um,542966
 rpe_eco,bench_agg_lanes,32
 rpe_eco,bench_idle_latency_cycles,2057
 rpe_eco,bench_proposal_cycles,3451
