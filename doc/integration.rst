@@ -373,3 +373,81 @@ The change is made on the frozen routed database, and its new cells take the pla
 The change order's views time its setup at SS at +9.8 ps, against +16.0 ps in its sign-off, on the same layout with the same constraints, derates and uncertainty. The difference comes from the parasitics. The views use the layout tool's own extraction, which has no via resistance and about 8% more wire capacitance than the sign-off's (88.0 against 81.6 pF in all), and with it the mean ``clk`` arrival at SS is 256.6 ps instead of 263.1 ps. The worst endpoint is ``u_probe.g_lane[2].u_lane.issue[7]`` in both, on a path through one of the change order's new XOR gates. With the views' parasitics the data path from ``current[25]`` is 5.6 ps slower, and that path (+17.5 ps in the sign-off) becomes the worst in place of the one from ``walk_yz_term[2]``. Its launch clock leaves the capture clock's branch earlier, so it gets 11.8 ps of reconvergence credit where the sign-off's worst path gets 29.3 ps. The sign-off's timer on the views' parasitics gives +11.0 ps, and the layout tool's own timer gives 1.2 ps less on the same path. Hold differs as well (+15.2 against +13.5 ps at FF). The sign-off's worst hold path starts at ``axi_rdata[43]``, and the views give it +15.9 ps.
 
 The sign-off figures are the block's margins, and the hold slack at the AXI inputs is the sign-off's +13.5 ps. The views are for the top's own timing, which will see the block's worst internal setup path at about +9.8 ps. That figure comes from the views' extraction and is not a miss of the released block.
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade (sign-off level ``rpe_1g2``) has the change order's function, salt included, at an 833 ps core clock, for an SoC with LPDDR5X-9600 memory. It has the change order's die, keep-out, pins and pin order, so it drops into the same place in the SoC floorplan. Its cells are placed anew, so its netlist, parasitics and hand-off views are its own. The figures below come from the sign-off of run C (commit e691026, run record "Speed grade 1.2 GHz").
+
+.. list-table:: What differs from release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Change order (1.0)
+     - Speed grade
+   * - ``clk`` period
+     - 937 ps
+     - 833 ps
+   * - Setup at SS, hold at FF
+     - +16.0 ps, +13.5 ps
+     - +13.5 ps, +9.1 ps
+   * - Mean ``clk`` insertion delay at the port registers, SS, TT, FF
+     - 263.1, 195.6, 157.2 ps
+     - 254.8, 190.3, 153.7 ps
+   * - Port register skew (sign-off bound)
+     - 10.9 ps (46.9 ps)
+     - 15.6 ps (41.7 ps)
+   * - Register skew, ``clk``
+     - 23.9 ps
+     - 33.2 ps
+   * - Mean ``ring_clk`` insertion delay, SS
+     - 227.0 ps
+     - 228.9 ps
+   * - Power at TT, of it macros and leakage
+     - 48.4 mW, 31.2 mW, 2.62 mW
+     - 53.5 mW, 34.8 mW, 2.64 mW
+   * - Static IR drop, VDD and VSS
+     - 1.88%, 1.67%
+     - 1.97%, 1.75%
+   * - SLVT share of the cells
+     - 5.5%
+     - 7.8%
+   * - Cells, synthesized and placed
+     - 40,061, 53,889
+     - 41,223, 49,189 (2,276 hold buffers)
+
+The port budgets outside the block are those of 1.0 in ps, so the block's share of each port path is 104 ps shorter. The crossings and the reset inputs are bounded by 833 ps, and the scan ports in the functional mode take a third of the period (278 ps).
+
+.. list-table:: Worst port slacks of the grade, functional mode, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Setup slack, inputs and outputs
+     - Hold slack, inputs and outputs
+   * - Proposal in
+     - 375 ps
+     - +164.2 ps, +195.5 ps
+     - +21.8 ps, +91.1 ps
+   * - Pooled out
+     - 420 ps
+     - +64.4 ps (``pool_ready``), +99.1 ps
+     - +48.1 ps, +50.1 ps
+   * - AXI read master
+     - 515 ps
+     - +13.5 ps, +105.1 ps
+     - +9.1 ps, +45.6 ps
+   * - Register ring
+     - 4 ns of ``ring_clk``
+     - +5,538.4 ps, +5,564.2 ps
+     - +36.4 ps, +77.6 ps
+   * - Scan, functional mode
+     - 278 ps (4 ns of ``ring_clk`` on chain 15)
+     - +135.8 ps, +160.6 ps
+     - +19.4 ps, +85.8 ps
+
+The AXI read data inputs hold both the worst setup slack (into the beat registers) and the worst hold slack of the grade, so the NoC side of the AXI port has the least room of any interface. The resets keep at least +732.4 ps of their 833 ps bound at SS.
+
+The IR figures rest on the same bump map as 1.0. The worst VDD drop is at accumulator bank 4, (231.818, 156.528) um, and the worst VSS drop at a clock leaf buffer at (213.084, 139.320) um. The macros keep their energy per access and leakage, so their power rises with the clock, to 34.8 mW at the workload's activity.
+
+``make views LEVEL=1g2`` writes the grade's LEF, Liberty models, SPEF, netlist, GDS and constraints (``rpe_1g2_func.sdc`` and ``rpe_1g2_shift.sdc``). As with 1.0, the views time on their own extraction and give setup +18.7 ps at SS and hold +12.1 ps at FF. The sign-off figures above are the block's margins.
