@@ -377,7 +377,7 @@ The sign-off figures are the block's margins, and the hold slack at the AXI inpu
 Speed grade 1.2 GHz
 -------------------
 
-The 1.2 GHz grade (sign-off level ``rpe_1g2``) has the change order's function, salt included, at an 833 ps core clock, for an SoC with LPDDR5X-9600 memory. It has the change order's die, keep-out, pins and pin order, so it drops into the same place in the SoC floorplan. Its cells are placed anew, so its netlist, parasitics and hand-off views are its own. The figures below come from the sign-off of run C (commit e691026, run record "Speed grade 1.2 GHz").
+The 1.2 GHz grade (sign-off level ``rpe_1g2``) has the change order's function, salt included, at an 833 ps core clock, for an SoC with LPDDR5X-9600 memory. It has the change order's die, keep-out, pins and pin order, so it drops into the same place in the SoC floorplan. Its cells are placed anew, so its netlist, parasitics and hand-off views are its own. The figures below come from the sign-off of run C (commit e691026, run record "Speed grade 1.2 GHz"). The release 1.1 run (commit 154646c) rebuilt that layout byte for byte and gave the same figures.
 
 .. list-table:: What differs from release 1.0
    :header-rows: 1

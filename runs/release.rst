@@ -125,6 +125,14 @@ Each rebuild below ran from a clean checkout in a new build folder, with no HOME
      - ``make reproduce``, 552 s for the layouts
      - both equal
      - 52d2f8eb..., 7b1f4737...
+   * - Commit 86e7bd6, with the speed grade's flow and records
+     - ``make reproduce``, 601 s for the layouts
+     - both equal
+     - 726b538d..., 3bd7d47c...
+   * - Release 1.1 run, commit 154646c
+     - ``make signoff``
+     - both equal
+     - compared with their dates set to zero: equal
 
 In every rebuild both DEFs are equal to the release's, and both GDS files are equal once their dates are set to zero. A clean-checkout ``make signoff`` of 003bb9c elsewhere gave the same DEF hashes, with the raw GDS hashes 2f29b11d4c2e3577ca7469ee5556b331118c94195ee5a131b1a7e431f1ff1526 and d613572f8c3fd47fe4eccfb3c87bcb059bbdad197720ae659dd623bf710e8c7a, which no rebuild can repeat because of the dates.
 

@@ -20,3 +20,4 @@ grade_T,2026-12-21,dea2315 (make grade-final GRADE_TRIAL=1),6_final,19.2,0.0,11.
 grade_A,2026-12-21,568e640,6_final,23.8,0.0,10.7,0,0,7998.8,56099,speed grade: fixed die and pins from the change order's final DEF; full sign-off 28 pass and FAIL on record only (no row yet); 8241 hold buffers
 grade_B,2026-12-21,962d23f,6_final,n/a,n/a,n/a,0,n/a,n/a,49148,speed grade: chains along the tree and 12 ps scan margin; 2186 hold buffers; sign-off stopped after FAIL of equiv (83 registers) and of the workload on the final netlist: the stitch rewired a functional inverter
 grade_C,2026-12-21,e691026,6_final,13.5,0.0,9.1,0,0,7431.4,49189,speed grade final: full sign-off SIGNOFF PASS (28 pass) with --record; 2276 hold buffers (4.6%); SLVT 7.8%; power 53.5 mW; IR 1.97%
+release_1.1_1g2,2026-12-21,154646c,6_final,13.5,0.0,9.1,0,0,7431.4,49189,make signoff from a clean checkout: SIGNOFF PASS for rpe (28) rpe_eco (29) and rpe_1g2 (29); own scripts pass on each; 7448 s; grade layout equal to run C; 1.0 layouts equal to release 1.0
