@@ -133,6 +133,10 @@ Each rebuild below ran from a clean checkout in a new build folder, with no HOME
      - ``make signoff``
      - both equal
      - compared with their dates set to zero: equal
+   * - Commit 30b9cf2, the documents of release 1.1
+     - ``make reproduce``, 431 s for the layouts
+     - both equal
+     - d72c8138..., 58d2411a...
 
 In every rebuild both DEFs are equal to the release's, and both GDS files are equal once their dates are set to zero. A clean-checkout ``make signoff`` of 003bb9c elsewhere gave the same DEF hashes, with the raw GDS hashes 2f29b11d4c2e3577ca7469ee5556b331118c94195ee5a131b1a7e431f1ff1526 and d613572f8c3fd47fe4eccfb3c87bcb059bbdad197720ae659dd623bf710e8c7a, which no rebuild can repeat because of the dates.
 

@@ -81,7 +81,7 @@ Hand-off views
 Reproduction and CI
 -------------------
 
-``make reproduce`` rebuilt both 1.0 levels from a clean checkout and found their final DEF and GDS equal to the recorded hashes, at commit adcf48f (552 s for the layouts) and at 86e7bd6 (601 s for the layouts), after the changes for the grade (run record "Release 1.0", Reproduction). CI (``.ci/run``) passed from a clean checkout with an empty HOME in 1,201 s at commit a29f01a.
+``make reproduce`` rebuilt both 1.0 levels from a clean checkout and found their final DEF and GDS equal to the recorded hashes, at commit adcf48f (552 s for the layouts), at 86e7bd6 (601 s) after the changes for the grade, and at 30b9cf2 (the release's documents, 466 s in all) as the last step of this work (run record "Release 1.0", Reproduction). CI (``.ci/run``) passed from a clean checkout with an empty HOME in 1,201 s at commit a29f01a and in 1,113 s at 14da6a2.
 
 What was not checked: DRC ran on the windows that the sign-off draws, LVS traced metal to the cells' pins, and power and IR drop rest on typical-only SRAM views, as at 1.0. The grade's register skew misses the plan's 30 ps target (plan, Speed grade 1.2 GHz).
 
