@@ -398,7 +398,7 @@ The 1.2 GHz grade (sign-off level ``rpe_1g2``) has the change order's function, 
      - 10.9 ps (46.9 ps)
      - 15.6 ps (41.7 ps)
    * - Register skew, ``clk``
-     - 23.9 ps
+     - 22.3 ps
      - 33.2 ps
    * - Mean ``ring_clk`` insertion delay, SS
      - 227.0 ps

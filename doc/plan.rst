@@ -454,7 +454,47 @@ The grade keeps the 1.0 plan. Synthesis maps to RVT and LVT, and the flip-flops,
 Clock tree
 ~~~~~~~~~~
 
-The tree is built as at 1.0 (Clock tree above), from the same pin. Its targets at SS stay a mean insertion delay of at most 300 ps and a register skew of at most 30 ps, and the port registers must stay within the sign-off's bound of 5% of the period, 41.7 ps, of their mean. The sign-off of run C gave a mean arrival of 255 ps at the port registers and a port skew of 15.6 ps, which meet their targets. Its register skew of 33.2 ps misses the 30 ps target (23.8 ps at 1.0, and 32.5 ps in run A with the 1.0 hooks), and setup and hold were met with it. We have not traced which branches spread it.
+The tree is built as at 1.0 (Clock tree above), from the same pin. Its targets at SS stay a mean insertion delay of at most 300 ps and a register skew of at most 30 ps, and the port registers must stay within the sign-off's bound of 5% of the period, 41.7 ps, of their mean. The sign-off of run C gave a mean arrival of 255 ps at the port registers and a port skew of 15.6 ps, which meet their targets. Its register skew of 33.2 ps misses the 30 ps target (21.4 ps for ``clk`` at 1.0, whose sign-off figure of 23.8 ps is the spread of ``ring_clk``, and 32.5 ps in run A with the 1.0 hooks), and setup and hold were met with it.
+
+We traced the spread on the grade's final layout with ``make grade-skew-trace`` (``scripts/clock_skew_trace.tcl``), which reads the sign-off's extraction and gives its 33.2 ps to within 0.04 ps. The spread lies between clock gate branches. No leaf spreads its registers over more than 3.7 ps, the ungated registers span 10.5 ps, and the earliest and the latest register sit in the same ninth of the die. Behind four tree buffers, the builder drives 59 small gates, which reach their registers through one buffer, at about the same time as 43 larger gates that need two (170 and 164 ps at the gate input), so the registers of the small gates arrive 14 ps earlier on average. At 1.0, 54 of these gates sat one buffer deeper. The earliest registers sit behind five gates of 7 to 10 registers in ``u_feat``, ``u_probe`` and ``u_agg``, and the latest behind the two ``u_grid`` entry gates and the gates of probe lane 3. No path runs from those late branches to the early ones, and the paths the other way keep at least 289 ps of setup slack and 175 ps of hold slack at SS, so the 3.2 ps over the target costs no slack.
+
+The miss is a real imbalance of the tree, but the target is the weaker part: it counts branches that share no path and does not measure the skew that timing sees. On the 174 endpoints within 50 ps of setup, launch-to-capture skew runs from -16 to +16 ps. It takes up to 16 ps from the writes into the accumulator banks (about 8 ps from the worst of them), so the statement above that those writes need no useful skew holds only in that they pass. The base layers stay as they are. A later layout of the grade should set the target on launch-to-capture skew of timed paths, and give the small gates the depth of the large ones.
+
+.. list-table:: Arrivals of the grade's ``clk`` registers by branch, SS, sign-off extraction
+   :header-rows: 1
+
+   * - Branch
+     - Gates
+     - Registers
+     - Min, mean, max
+   * - Ungated, 6 buffers
+     - none
+     - 793
+     - 241.5, 247.8, 252.0 ps
+   * - 3 buffers, gate, 2 buffers
+     - 10
+     - 2,951
+     - 238.9, 251.2, 258.6 ps
+   * - 3 buffers, gate, 3 buffers
+     - 1
+     - 1,040
+     - 255.9, 260.3, 264.9 ps
+   * - 4 buffers, gate, 1 buffer
+     - 59
+     - 1,371
+     - 237.2, 248.6, 261.7 ps
+   * - 4 buffers, gate, 2 buffers
+     - 43
+     - 2,701
+     - 251.4, 261.8, 270.5 ps
+   * - All registers
+     - 113
+     - 8,856
+     - 237.2, 254.8, 270.5 ps
+   * - Macro clock pins
+     - none
+     - 28
+     - 240.9, 249.6, 259.5 ps
 
 We use no useful skew at the macro clock pins. The macros stay on the register tree, their arrivals lie within 20 ps of each other in run C, and neither the macro reads (at least +107 ps in the flow's final report) nor the writes of the accumulate loop need it.
 

@@ -43,6 +43,22 @@ path-classes:
 	  > /dev/null || { tail -20 $(BACKEND_LOGS)/path_classes_$(CLASS_STAGE).log; exit 1; }
 	@cat $(CLASS_OUT)
 
+# CLOCK ARRIVALS BY BRANCH
+# make grade-skew-trace: the final layout in functional mode at SS, with the arrivals at the
+# register clock pins grouped by clock gate, tree depth, unit and region, the clock paths of
+# the earliest and the latest register, and the skew on the worst paths. The sign-off reads
+# its register skew on its own extraction, which SKEW_SPEF=build/signoff/rpe_1g2/parasitics/SS.spef
+# gives here.
+SKEW_SPEF ?= $(RESULTS)/6_final.spef
+SKEW_OUT = $(BUILD)/skew_trace.txt
+
+.PHONY: skew-trace
+skew-trace:
+	SKEW_ODB=$(CURDIR)/$(RESULTS)/6_final.odb SKEW_PARASITICS=$(abspath $(SKEW_SPEF)) SKEW_OUT=$(CURDIR)/$(SKEW_OUT) \
+	  $(BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew_trace.tcl RUN_LOG_NAME_STEM=skew_trace \
+	  > /dev/null || { tail -20 $(BACKEND_LOGS)/skew_trace.log; exit 1; }
+	@cat $(SKEW_OUT)
+
 # FLOORPLAN AND SCAN TARGETS ON THE FINAL LAYOUT
 .PHONY: check-floorplan-final
 check-floorplan-final: $(BUILD)/final.done
