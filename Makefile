@@ -105,6 +105,7 @@ include mk/eco.mk
 include mk/eco_layout.mk
 include tools/eco.mk
 include mk/grade.mk
+include mk/ovf.mk
 include mk/reproduce.mk
 
 clean:
