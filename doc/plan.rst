@@ -515,6 +515,146 @@ At 1.0 the repair after the tree inserted 7,252 buffers, and the final netlist h
 
 Run C holds 2,276 hold buffers, 4.6% of its cells, and 190 of them lie on scan-in paths. The same netlist with the 1.0 scheme needed 8,241 (run A). The longer scan links load some functional outputs, so the flow's final setup slack fell from +19.0 to +14.5 ps (runs A and C), and the hold repair takes none of the setup margin that the grade needs.
 
+Overflow report, metal-only change
+----------------------------------
+
+The integration notes tell the host to discard a whole frame when ``OVERFLOWS`` rises, because the counter does not say which proposal overflowed. The overflow report names it in a new read-only ring register, ``OVERFLOW_LAST`` (0x16), so that the host can send that one proposal again. The change is built on the 1.2 GHz grade's routed layout of release 1.1, whose base layers are now committed, so it may change metal and via layers only. It is signed off as level ``rpe_1g2_ovf`` at the grade's limits.
+
+Circuit
+~~~~~~~
+
+The register sits on the ring side, where the status snapshot already carries ``PROPOSALS`` and ``OVERFLOWS``. A proposal starts on overflow only when none is in flight, and ``PROPOSALS`` then holds for at least 216 core cycles, while a snapshot reaches the ring within 61 ns. So the snapshot in which ``OVERFLOWS`` moved carries the number of the overflowing proposal (interface specification, Overflow report).
+
+- A parity flip-flop keeps bit 0 of the ring-side ``OVERFLOWS`` one ``ring_clk`` cycle late. Two overflows are at least 216 core cycles apart, so each moves bit 0 in a snapshot of its own.
+- 16 flip-flops load the ring-side ``PROPOSALS`` when bit 0 and the parity differ, and hold their value by recirculation otherwise. The clock tree is kept, so no clock gate is taken.
+- The register reads 0 while ``OVERFLOWS`` is 0. A core reset with an even count does not move bit 0, so the read is masked rather than the register cleared. Neither flip-flop has a reset, like the ring-side status registers beside them.
+- The read value joins the ``data`` shift register of the ring node at its D pins. Every other read value is 0 at address 0x16, so the term is ORed (AO22) or XORed in there.
+- ``PROPOSALS`` must wrap at 2^16, or the number stops at 65,535 after about 64 frames. Synthesis used the saturation: its enable holds a "not all ones" term, and bit 15 of the counter only sets. The wrap takes a constant 1 on that term of the enable, a constant 0 on the hold term of bit 15's AO32, and an XOR of that AO32 with ``rst & q15`` into bit 15's D pin. This changes a released register, as the specification says.
+
+N is 16. The spares allow it, and the host then matches the number against its own count modulo 2^16.
+
+Spare inventory
+~~~~~~~~~~~~~~~
+
+The grade's final layout holds the 286 spares of ``flow/spare_cells.tcl`` in eight groups, all free, with their inputs on 74 tie cells (TIELOx1) and the flip-flops' clock pins on a leaf of the group's clock. The only flip-flop is SDFHx1, whose single output QN is inverted, and no tie-high cell exists.
+
+.. list-table:: Spares of the grade's final layout (``scripts/ovf_mapping.py``)
+   :header-rows: 1
+
+   * - Group
+     - Place (um)
+     - Clock of the flip-flops
+     - Cells
+   * - ``ring``
+     - 79, 135
+     - ``ring_clk``
+     - 32 SDFHx1, 16 AND2x2, 8 AO22x1, 6 NAND2x1, 6 NOR2x1, 6 INVx1, 2 ICGx1
+   * - ``config``
+     - 87, 137
+     - ``clk``
+     - 16 SDFHx1, 16 XOR2x1, 6 NAND2x1, 6 NOR2x1, 4 INVx1
+   * - ``window``
+     - 84, 103
+     - none
+     - 32 XOR2x1, 4 NAND2x1, 4 NOR2x1, 4 INVx1
+   * - ``salt``
+     - 42, 100
+     - ``clk``
+     - 16 SDFHx1, 4 AO22x1, 4 NAND2x1, 4 INVx1, 2 ICGx1
+   * - ``probe0`` to ``probe3``
+     - 38 to 41, 99 to 103
+     - none
+     - each 16 XOR2x1, 2 NAND2x1, 2 NOR2x1, 2 INVx1
+
+Count
+~~~~~
+
+The register's flip-flops must be on ``ring_clk``, so they come from the ``ring`` group. A flip-flop with only QN gives the complement of its value, and the count is laid out so that no inverter is needed for it. The next state is ``QN ^ NAND(load, QN ^ ~P)`` for each bit, which is ``load ? P : value`` with ``~P`` taken straight from the QN of the status flip-flop. The read term is ``NOR(~select, QN)``, or an AO22 with an inverter for the bits that the ring group's AO22 can serve. The address decode and the mask use the QN pins of ``byte_in``, ``byte_number``, ``byte_valid`` and the ring-side ``OVERFLOWS``. A spare inverter with its input on a tie cell gives the constant 1 of the wrap.
+
+.. list-table:: Cells of the change against the free spares
+   :header-rows: 1
+
+   * - Type
+     - Needed
+     - Free
+     - Taken from
+     - Use
+   * - SDFHx1 on ``ring_clk``
+     - 17
+     - 32
+     - ``ring`` 17
+     - 16 register bits, parity
+   * - XOR2x1
+     - 45
+     - 112
+     - ``window`` 29, ``config`` 16
+     - next state (32), load (4), read bits 8 to 15 (8), wrap (1)
+   * - NAND2x1
+     - 23
+     - 28
+     - ``ring`` 6, ``config`` 6, ``window`` 4, ``salt`` 3, ``probe0`` 2, ``probe1`` 1, ``probe2`` 1
+     - load gating (16), mask (4), decode (3)
+   * - NOR2x1
+     - 14
+     - 24
+     - ``ring`` 6, ``window`` 4, ``config`` 3, ``probe0`` 1
+     - read bits 8 to 15 (8), decode (4), mask (2)
+   * - AND2x2
+     - 15
+     - 16
+     - ``ring`` 15
+     - mask (9), decode (5), wrap (1)
+   * - AO22x1
+     - 8
+     - 12
+     - ``ring`` 8
+     - read bits 0 to 7
+   * - INVx1
+     - 10
+     - 26
+     - ``ring`` 6, ``config`` 4
+     - read bits 0 to 7 (8), parity input, constant 1
+   * - ICGx1
+     - 0
+     - 4
+     -
+     -
+
+The count fits, so the change is metal-only. 132 of the 286 spares are taken, and AND2 (1 left) and NAND2 (5 left) are the tightest. The load drive is split into four XOR copies of four loads each, because one copy for eight bits put the far NAND inputs at 320.3 ps of slew at SS, over the 320 ps limit. No ``clk`` flip-flop is taken, so the finding that no ``clk`` spare stands near the counters does not bind, and no new load is put on ``overflow_event``.
+
+Nets and slack
+~~~~~~~~~~~~~~
+
+``scripts/ovf_mapping.py`` assigns each gate to a free spare of its type, first by the place of its fixed pins and then by swaps that shorten the half perimeter of all its nets, 4.1 mm over 195 nets. The change gives 241 nets new pins: 132 new nets, 42 tie nets of the taken spares, and 67 nets of the start, among them the scan links and scan enable nets of the new flip-flops. ``make ovf-paths`` reports every one of them with its driver, loads, length, pin load and the worst setup and hold slack through it at SS and FF in both modes, on placement estimates of the edited database (``runs/overflow_report_nets_estimate.tsv``). By class:
+
+.. list-table:: Estimated slack of the change's nets, worst of each class
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Longest
+     - Setup at SS, func
+     - Hold at FF, func and shift
+   * - New nets of the register, decode and read
+     - 129
+     - 82 um (a load copy)
+     - +8,946 ps
+     - +38.2 ps
+   * - Start nets that gain loads or lose pins, scan links
+     - 63
+     - 59 um
+     - +5,498 ps
+     - +26.3 ps (the scan link into the first new flip-flop)
+   * - Wrap of ``PROPOSALS`` (``clk``)
+     - 6
+     - 27 um
+     - +184.8 ps (bit 15 of the counter)
+     - +59.8 ps
+
+Every new path but the wrap's runs on ``ring_clk`` at 10 ns, so setup is not at risk. The wrap adds an XOR to bit 15 of the counter, a path of the 833 ps clock that keeps +185 ps, and one AND2 input on the counter's reset net (31 loads). Hold rests on the gates and wires of each path, since no buffer may be added. The closest are the scan links, where a new flip-flop takes its SI straight from a neighbour. The splice prefers neighbours on the same clock leaf and keeps +26 ps at FF.
+
+The new wires take M1 to M7 wherever the router finds room. Eight of the nets that gain a load already have M6 segments, and narrowing the router's range to M6 for this step rerouted every net with an M7 wire (2,868 nets), so the layers kept are those above M7: V7, M8, V8 and M9, which carry no signal wire.
+
 Verification plan
 -----------------
 
@@ -536,7 +676,7 @@ The reference model follows the interface specification bit for bit and produces
    * - ``displaced``
      - a displaced neighbour before the 16th hit under heavy refill traffic, and a key two buckets past its home
    * - ``overlap``
-     - two overlapping proposals back to back under ``pool_ready`` stalls, with no overflow counted
+     - two overlapping proposals back to back under ``pool_ready`` stalls, then a third that overflows the window and is counted, and a fourth that follows it
    * - ``drop``
      - a clustered table that fills a chain, the drop counter, and a full chain while an older proposal is stalled
    * - ``reprogram``

@@ -58,3 +58,69 @@ ovf-wrap-test: $(OVF_DIR)/src.done
 	  fi
 	@echo "ovf-wrap-test: PASS: PROPOSALS goes from 0xffff to 0 and OVERFLOWS stays at 0xffff in $(OVF_SRC)/rtl," \
 	  "and the saturating counter of $(ECO_SRC)/rtl fails the same proof"
+
+# SYNTHESIS OF THE PATCHED RTL
+# For the mapping's check and the sign-off's equivalence, with the grade's constraints.
+OVF_SYNTH := $(OVF_DIR)/flow/synth/$(TOP)_synth.v
+
+ifneq ($(BUILD),$(OVF_DIR)/flow)
+$(OVF_SYNTH): $(OVF_DIR)/src.done FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(OVF_DIR)/flow RTL_DIR=$(OVF_SRC)/rtl FUNC_SDC=constraints/rpe_1g2_func.sdc
+endif
+
+# MAPPING ONTO THE SPARE CELLS
+# The written mapping of scripts/ovf_mapping.py, checked by random simulation against the
+# synthesized patched RTL before it is written. It reads the grade's final layout, so it runs
+# with the grade's variables, as the layout stage does.
+OVF_MAPPING_DIR := $(OVF_DIR)/mapping
+OVF_EDITS := $(OVF_MAPPING_DIR)/ovf_edits.tcl
+OVF_FINAL := $(OVF_DIR)/final
+OVF_MAPPING_INPUTS = $(FINAL_DIR)/$(TOP)_final.v $(FINAL_DEF) $(OVF_SYNTH) scripts/ovf_mapping.py \
+  scripts/eco_patch.py scripts/gate_netlist.py
+
+$(OVF_DIR)/stamps/mapping.hash: $(BUILD)/final.done $(OVF_SYNTH) FORCE
+	$(call stamp,$(OVF_MAPPING_INPUTS),$(SLOW_LIBS) $(MACRO_LIBS))
+
+$(OVF_EDITS): $(OVF_DIR)/stamps/mapping.hash
+	@mkdir -p $(@D)
+	python3 scripts/ovf_mapping.py --start $(FINAL_DIR)/$(TOP)_final.v --start-def $(FINAL_DEF) \
+	  --changed $(OVF_SYNTH) --lib $(SLOW_LIBS) $(MACRO_LIBS) --lef $(CELL_LEFS) \
+	  --tcl $@.new --report $(OVF_MAPPING_DIR)/mapping.txt > $(OVF_MAPPING_DIR)/mapping.log 2>&1 \
+	  || { tail -20 $(OVF_MAPPING_DIR)/mapping.log; exit 1; }
+	@grep -E '^(gates|total|check)' $(OVF_MAPPING_DIR)/mapping.txt
+	@mv $@.new $@
+
+# LAYOUT
+# make ovf-final builds the grade's final layout if needed, then the change on it.
+.PHONY: ovf-mapping ovf-final ovf-layout
+ovf-mapping ovf-final: $(OVF_DIR)/src.done FORCE
+	$(MAKE) --no-print-directory grade-$(if $(filter ovf-mapping,$@),ovf-mapping-inner,ovf-layout)
+
+ovf-mapping-inner: $(OVF_EDITS)
+ovf-layout: $(OVF_DIR)/final.done
+
+# SLACK OF THE NEW PATHS
+# make ovf-paths: each net of the change with its driver, loads, length and pin load, and the
+# worst slack through it at both corners in func and shift mode, on placement estimates of the
+# edited database (the plan's estimate) and on the final extraction.
+OVF_PATHS_RUNS := estimate routed
+
+.PHONY: ovf-paths ovf-paths-inner
+ovf-paths: $(OVF_DIR)/src.done FORCE
+	$(MAKE) --no-print-directory grade-ovf-paths-inner
+
+ovf-paths-inner: $(OVF_DIR)/final.done
+	@for run in $(OVF_PATHS_RUNS); do for mode in func shift; do \
+	  if [ $$run = estimate ]; then odb=$(OVF_RESULTS)/ovf_1_edits.odb; spef=; \
+	  else odb=$(OVF_RESULTS)/6_final.odb; spef=$(CURDIR)/$(OVF_RESULTS)/6_final.spef; fi; \
+	  PATHS_ODB=$(CURDIR)/$$odb PATHS_SPEF=$$spef PATHS_CHANGES=$(CURDIR)/$(OVF_REPORTS)/ovf_changes.rpt \
+	  PATHS_SDC=$(CURDIR)/constraints/rpe_1g2_$$mode.sdc PATHS_MODE=$$mode \
+	  PATHS_OUT=$(CURDIR)/$(OVF_DIR)/paths_$${run}_$$mode.tsv \
+	    $(OVF_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/ovf_paths.tcl RUN_LOG_NAME_STEM=paths_$${run}_$$mode \
+	    > /dev/null || { tail -20 $(OVF_LOGS)/paths_$${run}_$$mode.log; exit 1; }; \
+	  echo "ovf-paths: $(OVF_DIR)/paths_$${run}_$$mode.tsv"; \
+	done; done
+	python3 scripts/ovf_net_table.py $(OVF_DIR)/paths_estimate_func.tsv $(OVF_DIR)/paths_estimate_shift.tsv \
+	  --out $(OVF_DIR)/nets_estimate.tsv --source "placement estimates of the edited database, before routing"
+	python3 scripts/ovf_net_table.py $(OVF_DIR)/paths_routed_func.tsv $(OVF_DIR)/paths_routed_shift.tsv \
+	  --out $(OVF_DIR)/nets_routed.tsv --source "extraction of the final layout"
