@@ -106,6 +106,7 @@ include mk/eco_layout.mk
 include tools/eco.mk
 include mk/grade.mk
 include mk/ovf.mk
+include tools/ovf.mk
 include mk/reproduce.mk
 
 clean:
