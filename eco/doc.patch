@@ -91,7 +91,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
 @@ -427,7 +427,7 @@
     * - ``overlap``
-      - two overlapping proposals back to back under ``pool_ready`` stalls, with no overflow counted
+      - two overlapping proposals back to back under ``pool_ready`` stalls, then a third that overflows the window and is counted, and a fourth that follows it
     * - ``drop``
 -     - a clustered table that fills a chain, the drop counter, and a full chain while an older proposal is stalled
 +     - a clustered table that fills a chain, the drop counter, and a full chain while an older proposal is stalled. Then a cluster whose chains drop keys under salt 0 and not under a salt that parts it, with salt updates in mid-traffic, right after each reset and across a ring reset
