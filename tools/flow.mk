@@ -16,7 +16,7 @@ $(NETLIST): $(STAMPS)/synth.hash
 	SYNTH_RTL='$(addprefix $(SOURCES)/,$(notdir $(SYNTH_RTL)))' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' \
 	SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SYNTH_SDC=$(FUNC_SDC) \
-	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIKE=$(SYNTH_LIKE) \
 	$(SYNTH) tools/synth.tcl 2>&1 | tee $(@D)/synth.log; \
 	echo "synth $$(( $$(date +%s) - start )) s" >> $(BUILD)/times.txt
 	@grep -E '^cells' $(@D)/results.txt | tee $(BUILD)/cell_count.txt

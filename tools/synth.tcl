@@ -24,7 +24,14 @@ set_design_rules -same_polarity
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $out_dir/stages
+# A later change of the text is built like an earlier run (SYNTH_LIKE, that run's choices.txt),
+# so that its netlist can be proved against the earlier netlist's layout.
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  synthesize -stages $out_dir/stages -like $::env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out_dir/stages
+}
+report_choices > $out_dir/choices.txt
 
 # RESULTS
 write_netlist $::env(SYNTH_NETLIST)
