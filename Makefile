@@ -75,7 +75,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-SYNTH_INPUTS = $(SYNTH_RTL) $(GATE_RTL) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
+# SYNTH_LIKE: the choices of an earlier synthesis, which a small change of the text is built like
+SYNTH_LIKE ?=
+SYNTH_INPUTS = $(SYNTH_RTL) $(GATE_RTL) $(FUNC_SDC) tools/synth.tcl tools/flow.mk $(SYNTH_LIKE)
 FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_EXTRA_INPUTS) \
   $(addprefix flow/,plan.tcl outline.tcl scan_swap.tcl pins.tcl macro_place.tcl keepout.tcl tapcell.tcl pdn.tcl)
 PLACE_INPUTS = $(DEF_DIR)/2_4_floorplan_pdn.def $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_EXTRA_INPUTS) \
@@ -140,13 +142,14 @@ ci:
 	$(MAKE) place check-floorplan equivalence early
 	$(MAKE) ci-eco
 	$(MAKE) ci-grade
+	$(MAKE) ci-ovf
 
 # The change order's level: its patched copy's function checks and its constraints on the
 # synthesized netlist of the patched RTL.
 .PHONY: ci-eco
 ci-eco: build/eco/flow/synth/$(TOP)_synth.v
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/signoff/ci_eco
-	signoff run signoff/$(TOP)_eco.toml --early build/eco/flow/synth/$(TOP)_synth.v
+	signoff run signoff/$(TOP)_eco.toml --early build/eco/flow/synth/$(TOP)_synth.v --out build/signoff/ci_eco_early
 
 # The speed grade's lock, design and bench checks, its constraint files, its first-hit latency,
 # and its constraints and taps on its placed design.
@@ -156,3 +159,12 @@ ci-grade: build/eco/src.done
 	$(MAKE) grade-check-constraints grade-latency-sim
 	$(MAKE) grade-place grade-check-floorplan
 	signoff run signoff/$(TOP)_1g2.toml --early build/1g2/flow/def/3_5_place_dp.def --out build/signoff/ci_1g2_early
+
+# The overflow report's lock, design and bench checks, the proof of the PROPOSALS wrap, and its
+# constraints on the synthesized netlist of its patched RTL. Its layout needs the grade's whole
+# layout, which only make signoff builds.
+.PHONY: ci-ovf
+ci-ovf: build/ovf/flow/synth/$(TOP)_synth.v
+	signoff run signoff/$(TOP)_1g2_ovf.toml --only lock,design,bench --out build/signoff/ci_ovf
+	$(MAKE) ovf-wrap-test
+	signoff run signoff/$(TOP)_1g2_ovf.toml --early build/ovf/flow/synth/$(TOP)_synth.v --out build/signoff/ci_ovf_early

@@ -523,7 +523,7 @@ The integration notes tell the host to discard a whole frame when ``OVERFLOWS`` 
 Circuit
 ~~~~~~~
 
-The register sits on the ring side, where the status snapshot already carries ``PROPOSALS`` and ``OVERFLOWS``. A proposal starts on overflow only when none is in flight, and ``PROPOSALS`` then holds for at least 216 core cycles, while a snapshot reaches the ring within 61 ns. So the snapshot in which ``OVERFLOWS`` moved carries the number of the overflowing proposal (interface specification, Overflow report).
+The register sits on the ring side, where the status snapshot already carries ``PROPOSALS`` and ``OVERFLOWS``. A proposal starts on overflow only when none is in flight, and ``PROPOSALS`` then holds for at least 216 core cycles (180 ns), while the first snapshot that carries the new ``OVERFLOWS`` is loaded within 61 ns. So the snapshot in which ``OVERFLOWS`` moved carries the number of the overflowing proposal (interface specification, Overflow report).
 
 - A parity flip-flop keeps bit 0 of the ring-side ``OVERFLOWS`` one ``ring_clk`` cycle late. Two overflows are at least 216 core cycles apart, so each moves bit 0 in a snapshot of its own.
 - 16 flip-flops load the ring-side ``PROPOSALS`` when bit 0 and the parity differ, and hold their value by recirculation otherwise. The clock tree is kept, so no clock gate is taken.

@@ -60,12 +60,18 @@ ovf-wrap-test: $(OVF_DIR)/src.done
 	  "and the saturating counter of $(ECO_SRC)/rtl fails the same proof"
 
 # SYNTHESIS OF THE PATCHED RTL
-# For the mapping's check and the sign-off's equivalence, with the grade's constraints.
+# For the mapping's check and the sign-off's equivalence, with the grade's constraints. It is
+# built like the grade's synthesis (its choices.txt), so that its operators, the lanes'
+# multipliers among them, keep the grade's structure. Built anew, 8x8 products of the lanes
+# stayed undecided in the sign-off's proof against the grade's layout.
 OVF_SYNTH := $(OVF_DIR)/flow/synth/$(TOP)_synth.v
+GRADE_CHOICES := build/1g2/flow/synth/choices.txt
 
 ifneq ($(BUILD),$(OVF_DIR)/flow)
 $(OVF_SYNTH): $(OVF_DIR)/src.done FORCE
-	$(MAKE) --no-print-directory synth BUILD=$(OVF_DIR)/flow RTL_DIR=$(OVF_SRC)/rtl FUNC_SDC=constraints/rpe_1g2_func.sdc
+	$(MAKE) --no-print-directory synth $(GRADE_VARS)
+	$(MAKE) --no-print-directory synth BUILD=$(OVF_DIR)/flow RTL_DIR=$(OVF_SRC)/rtl FUNC_SDC=constraints/rpe_1g2_func.sdc \
+	  SYNTH_LIKE=$(GRADE_CHOICES)
 endif
 
 # MAPPING ONTO THE SPARE CELLS
@@ -85,7 +91,8 @@ $(OVF_EDITS): $(OVF_DIR)/stamps/mapping.hash
 	@mkdir -p $(@D)
 	python3 scripts/ovf_mapping.py --start $(FINAL_DIR)/$(TOP)_final.v --start-def $(FINAL_DEF) \
 	  --changed $(OVF_SYNTH) --lib $(SLOW_LIBS) $(MACRO_LIBS) --lef $(CELL_LEFS) \
-	  --tcl $@.new --report $(OVF_MAPPING_DIR)/mapping.txt > $(OVF_MAPPING_DIR)/mapping.log 2>&1 \
+	  --tcl $@.new --report $(OVF_MAPPING_DIR)/mapping.txt --taken $(OVF_MAPPING_DIR)/taken.txt \
+	  > $(OVF_MAPPING_DIR)/mapping.log 2>&1 \
 	  || { tail -20 $(OVF_MAPPING_DIR)/mapping.log; exit 1; }
 	@grep -E '^(gates|total|check)' $(OVF_MAPPING_DIR)/mapping.txt
 	@mv $@.new $@
@@ -124,3 +131,22 @@ ovf-paths-inner: $(OVF_DIR)/final.done
 	  --out $(OVF_DIR)/nets_estimate.tsv --source "placement estimates of the edited database, before routing"
 	python3 scripts/ovf_net_table.py $(OVF_DIR)/paths_routed_func.tsv $(OVF_DIR)/paths_routed_shift.tsv \
 	  --out $(OVF_DIR)/nets_routed.tsv --source "extraction of the final layout"
+
+# FLOORPLAN AND SCAN TARGETS ON THE FINAL LAYOUT
+.PHONY: ovf-check-floorplan
+ovf-check-floorplan: $(OVF_DIR)/final/$(TOP)_final.def
+	CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_LEVEL=ovf \
+	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(OVF_DIR)/check_floorplan.log.tmp
+	@grep -q "Floorplan check: all items passed" $(OVF_DIR)/check_floorplan.log.tmp
+	@mv $(OVF_DIR)/check_floorplan.log.tmp $(OVF_DIR)/check_floorplan.log
+
+# LAYOUT PICTURE
+# The final layout as the README draws it, with the spares that the change took in green.
+OVF_PICTURE := $(OVF_DIR)/$(TOP)_ovf_layout.png
+
+.PHONY: ovf-picture
+ovf-picture: $(OVF_PICTURE)
+
+$(OVF_PICTURE): $(OVF_DIR)/final/$(TOP)_final.def $(OVF_MAPPING_DIR)/taken.txt scripts/layout_picture.py flow/plan.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --halo $(KEEPOUT_HALO) --taken $(OVF_MAPPING_DIR)/taken.txt --out $@

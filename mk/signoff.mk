@@ -35,29 +35,29 @@ SIGNOFF_JOBS ?= 8
 verdict_of = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null || echo none
 
 # LEVELS
-# make signoff takes the frozen block, its change order and the speed grade in turn, and LEVEL
-# (frozen, eco or 1g2) on the command line takes one. It fails unless the frozen block and the
-# change order pass. The speed grade's verdict is reported apart: it may stay open with its
-# pending rows, but a failed check or script of the grade fails the target too.
-SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),frozen eco 1g2)
+# make signoff takes the frozen block, its change order, the speed grade and the overflow report
+# on the grade in turn, and LEVEL (frozen, eco, 1g2 or ovf) on the command line takes one. It
+# fails unless every level taken gives SIGNOFF PASS and passes the project's scripts.
+SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),frozen eco 1g2 ovf)
 SIGNOFF_SUMMARY := build/signoff/levels.txt
 
 ifneq ($(filter signoff signoff-frozen,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build/flow)
 $(error the sign-off configuration reads the layout under build/flow, not $(BUILD))
 endif
-ifneq ($(filter-out frozen eco 1g2,$(SIGNOFF_LEVELS)),)
-$(error LEVEL is frozen, eco or 1g2, not '$(LEVEL)')
+ifneq ($(filter-out frozen eco 1g2 ovf,$(SIGNOFF_LEVELS)),)
+$(error LEVEL is frozen, eco, 1g2 or ovf, not '$(LEVEL)')
 endif
 endif
 
-.PHONY: signoff-frozen signoff-1g2
+.PHONY: signoff-frozen signoff-1g2 signoff-ovf
 signoff: $(POWER_LIBS)
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) && rm -f $(SIGNOFF_SUMMARY)
 	@$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory signoff-$(level); \
 	  echo "$(level) $$?" >> $(SIGNOFF_SUMMARY);)
 	@failed=""; while read level status; do \
-	  case $$level in frozen) run=$(SIGNOFF_OUT);; eco) run=$(ECO_SIGNOFF_OUT);; 1g2) run=$(GRADE_SIGNOFF_OUT);; esac; \
+	  case $$level in frozen) run=$(SIGNOFF_OUT);; eco) run=$(ECO_SIGNOFF_OUT);; 1g2) run=$(GRADE_SIGNOFF_OUT);; \
+	    ovf) run=$(OVF_SIGNOFF_OUT);; esac; \
 	  verdict=$$($(call verdict_of,$$run/report.json)); \
 	  echo "make signoff: $$level: sign-off $$verdict, level target $$([ $$status = 0 ] && echo passed || echo failed)"; \
 	  [ $$status = 0 ] || failed="$$failed $$level"; \
@@ -108,7 +108,7 @@ eco-check-floorplan: build/eco/final.done
 
 # SIGN-OFF OF THE SPEED GRADE
 # The grade is laid out anew in the change order's die and pins, and judged with the same
-# scripts. Its verdict may be open, with only the rows of signoff/pending that name it.
+# scripts.
 GRADE_SIGNOFF_OUT := build/signoff/$(TOP)_1g2
 GRADE_SIGNOFF_FAILED := $(GRADE_SIGNOFF_OUT).failed
 GRADE_FINAL := build/1g2/flow/final
@@ -125,9 +125,36 @@ signoff-1g2: build/eco/final.done $(POWER_LIBS)
 	python3 scripts/bump_sources.py $(GRADE_FINAL_DEF) --check $(BUMP_SOURCES) || echo bump-sources >> $(GRADE_SIGNOFF_FAILED)
 	signoff run signoff/$(TOP)_1g2.toml -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(GRADE_SIGNOFF_FAILED)
 	@verdict=$$($(call verdict_of,$(GRADE_SIGNOFF_OUT)/report.json)); echo "speed grade sign-off verdict: $$verdict"; \
-	  [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || echo "verdict $$verdict" >> $(GRADE_SIGNOFF_FAILED)
+	  [ "$$verdict" = PASS ] || echo "verdict $$verdict" >> $(GRADE_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory grade-scan-sim SIM_NETLIST=$(GRADE_FINAL_NETLIST) \
 	  || echo scan-sim >> $(GRADE_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory grade-reset-sim SIM_NETLIST=$(GRADE_FINAL_NETLIST) || echo reset-sim >> $(GRADE_SIGNOFF_FAILED)
 	@if [ -s $(GRADE_SIGNOFF_FAILED) ]; then echo "speed grade sign-off failed:" $$(cat $(GRADE_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
-	@echo "make signoff-1g2: every part passed, sign-off $$($(call verdict_of,$(GRADE_SIGNOFF_OUT)/report.json))"
+	@echo "make signoff-1g2: every part passed"
+
+# SIGN-OFF OF THE OVERFLOW REPORT
+# The metal-only change on the grade's final layout, at the grade's limits. Its layout stage
+# first holds the grade's final layout to the hashes of release 1.1.
+OVF_SIGNOFF_OUT := build/signoff/$(TOP)_1g2_ovf
+OVF_SIGNOFF_FAILED := $(OVF_SIGNOFF_OUT).failed
+OVF_FINAL_DEF := build/ovf/final/$(TOP)_final.def
+OVF_FINAL_NETLIST := build/ovf/final/$(TOP)_final.v
+OVF_BENCH_VARS := BENCH_DESIGN=ovf/design.json BENCH_DIR=build/ovf/src/tb RTL_DIR=build/ovf/src/rtl SIM_DIR=build/ovf/sim
+
+signoff-ovf: build/eco/final.done $(POWER_LIBS)
+	@mkdir -p $(dir $(OVF_SIGNOFF_FAILED)) && rm -f $(OVF_SIGNOFF_FAILED) $(OVF_SIGNOFF_OUT)/report.json
+	$(MAKE) --no-print-directory ovf-final || echo layout >> $(OVF_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory grade-check-constraints || echo constraints >> $(OVF_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory ovf-wrap-test || echo wrap-test >> $(OVF_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory latency-sim $(OVF_BENCH_VARS) || echo latency-sim >> $(OVF_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory ovf-check-floorplan || echo check-floorplan >> $(OVF_SIGNOFF_FAILED)
+	python3 scripts/bump_sources.py $(OVF_FINAL_DEF) --check $(BUMP_SOURCES) || echo bump-sources >> $(OVF_SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_1g2_ovf.toml -j $(SIGNOFF_JOBS) --out $(OVF_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(OVF_SIGNOFF_FAILED)
+	@verdict=$$($(call verdict_of,$(OVF_SIGNOFF_OUT)/report.json)); echo "overflow report sign-off verdict: $$verdict"; \
+	  [ "$$verdict" = PASS ] || echo "verdict $$verdict" >> $(OVF_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(OVF_FINAL_NETLIST) SIM_DIR=build/ovf/sim SIM_STITCH_REPORT= \
+	  || echo scan-sim >> $(OVF_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory reset-sim SIM_NETLIST=$(OVF_FINAL_NETLIST) SIM_DIR=build/ovf/sim RTL_DIR=build/ovf/src/rtl \
+	  || echo reset-sim >> $(OVF_SIGNOFF_FAILED)
+	@if [ -s $(OVF_SIGNOFF_FAILED) ]; then echo "overflow report sign-off failed:" $$(cat $(OVF_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
+	@echo "make signoff-ovf: every part passed"

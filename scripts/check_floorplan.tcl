@@ -322,9 +322,19 @@ proc source_of {net through_gates} {
   return {none {}}
 }
 
+# A spare flip-flop that the overflow report took (CHECK_LEVEL=ovf, its QN drives a load) is a
+# scan flip-flop like the others.
+proc spare_taken_flop {inst} {
+  if {![info exists ::env(CHECK_LEVEL)] || $::env(CHECK_LEVEL) ne "ovf"} {
+    return 0
+  }
+  set net [[$inst findITerm QN] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getITerms]] > 1}]
+}
+
 set scan_flops {}
 foreach inst $cells {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && (![string match spare_* [$inst getName]] || [spare_taken_flop $inst])} {
     dict set scan_flops $inst [lindex [source_of [[$inst findITerm CLK] getNet] 1] 1]
   }
 }
@@ -399,8 +409,12 @@ check [expr {[dict size $seen] == [dict size $scan_flops]}] "scan coverage" \
 # SPARE CELLS
 # Every group of the spare-cell stage is present in full, with each input tied low and each
 # flip-flop on a clock. After the change order (CHECK_LEVEL=eco) a group may hold fewer, and
-# the spares that are left keep their ties.
+# the spares that are left keep their ties. After the metal-only overflow report
+# (CHECK_LEVEL=ovf) every spare is still in place, and those whose output drives nothing keep
+# their ties.
 set change_order [expr {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) eq "eco"}]
+set metal_only [expr {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) eq "ovf"}]
+set spare_taken {}
 set spare_file [open [file join [file dirname [info script]] .. flow spare_cells.tcl]]
 regexp {set spare_groups \{(.*?)\n\}} [read $spare_file] -> spare_table
 close $spare_file
@@ -410,6 +424,18 @@ foreach inst $cells {
   if {![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_} [$inst getName] -> group kind]} continue
   if {$kind eq "tie"} continue
   dict incr spare_counts $group
+  if {$metal_only} {
+    set driving 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set driving 1
+      }
+    }
+    if {$driving} {
+      dict incr spare_taken $group
+      continue
+    }
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
@@ -432,7 +458,10 @@ foreach {group pattern clock spare_cells} $spare_table {
     incr wanted $count
   }
   set found [expr {[dict exists $spare_counts $group] ? [dict get $spare_counts $group] : 0}]
-  if {$change_order} {
+  if {$metal_only} {
+    set taken [expr {[dict exists $spare_taken $group] ? [dict get $spare_taken $group] : 0}]
+    check [expr {$found == $wanted}] "spare cells $group" "$found of $wanted in place, $taken of them taken by the overflow report"
+  } elseif {$change_order} {
     check [expr {$found <= $wanted}] "spare cells $group" "$found of $wanted left, [expr {$wanted - $found}] taken by the change order"
   } else {
     check [expr {$found == $wanted}] "spare cells $group" "$found of $wanted"

@@ -22,6 +22,7 @@ UNITS = (
 OTHER = ("other", "reset syncs, clock tree", 0x7f7f7f)
 UNREACHED = ("unreached", "no unit found", 0xd0d0d0)
 SPARE = ("spare", "spare cells", 0x000000)
+TAKEN = ("taken", "spares taken by the change", 0x00c000)
 PIN_GROUPS = (
     ("prop", r"prop_", "prop_*", 0x1a3a8a),
     ("pool", r"pool_", "pool_*", 0x1b6e20),
@@ -244,7 +245,7 @@ class Picture:
         return height
 
 
-def draw(design, sizes, classes, halo_um, width, out):
+def draw(design, sizes, classes, halo_um, width, out, taken=()):
     scale = design["scale"]
     um = lambda value: int(round(value * scale))
     x0, y0, x1, y1 = design["die"]
@@ -260,14 +261,21 @@ def draw(design, sizes, classes, halo_um, width, out):
         elif classes.get(master) in LOGIC_CLASSES:
             cells[name] = box
     units, named, steps = assign_units(cells, design["nets"])
+    missing = [name for name in taken if name not in cells]
+    if missing:
+        raise PictureError(f"{len(missing)} taken spares are not in the DEF, such as {missing[0]}")
+    # Taken spares are drawn a micron larger, so that single cells show at this scale
+    for name in taken:
+        units[name] = TAKEN[0]
+        cells[name] = cells[name].enlarged(um(0.5), um(0.5))
 
     picture = Picture(scale)
     labels = []
     picture.layer(0xffffff, 0x000000, pattern=1).insert(db.Box(x0, y0, x1, y1))
     # Cells and text are drawn without frames, which would fatten the cells and mark each
     # text's origin with a dot.
-    cell_layers = {unit: picture.layer(colour, width=0) for unit, _, colour in UNITS + (OTHER, UNREACHED, SPARE)}
-    for name, box in cells.items():
+    cell_layers = {unit: picture.layer(colour, width=0) for unit, _, colour in UNITS + (OTHER, UNREACHED, SPARE, TAKEN)}
+    for name, box in sorted(cells.items(), key=lambda item: units[item[0]] == TAKEN[0]):
         cell_layers[units[name]].insert(box)
 
     colours = {unit: colour for unit, _, colour in UNITS}
@@ -340,7 +348,7 @@ def draw(design, sizes, classes, halo_um, width, out):
 
     entry(None, f"die {(x1 - x0) / scale:.1f} x {(y1 - y0) / scale:.1f} um")
     entry(None, "standard cells by unit")
-    for unit, role, _ in UNITS + (OTHER, UNREACHED, SPARE):
+    for unit, role, _ in UNITS + (OTHER, UNREACHED, SPARE, TAKEN):
         if any(units[name] == unit for name in cells):
             entry(cell_layers[unit], f"{unit}  {role}" if unit.startswith("u_") else role)
     y -= step // 2
@@ -364,7 +372,7 @@ def draw(design, sizes, classes, halo_um, width, out):
     counts = Counter(units[name] for name in cells)
     print(f"cells: {len(cells)}, {named} with a unit in their names, {sum(steps)} placed through nets "
           f"in {len(steps)} steps")
-    for unit, _, _ in UNITS + (OTHER, UNREACHED, SPARE):
+    for unit, _, _ in UNITS + (OTHER, UNREACHED, SPARE, TAKEN):
         if counts[unit]:
             print(f"  {unit:10s} {counts[unit]:6d}")
     print("pins: group, edge, layer, count, span in um")
@@ -380,10 +388,12 @@ def main():
     parser.add_argument("--halo", type=float, required=True, help="keep-out halo, um")
     parser.add_argument("--width", type=int, default=1100)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--taken", help="file of spare cell names that a metal-only change took, one a line")
     args = parser.parse_args()
     try:
         sizes, classes = read_lefs(args.lef)
-        draw(read_def(args.def_file), sizes, classes, args.halo, args.width, args.out)
+        taken = open(args.taken).read().split() if args.taken else ()
+        draw(read_def(args.def_file), sizes, classes, args.halo, args.width, args.out, taken)
     except (PictureError, OSError) as error:
         sys.exit(f"layout_picture: {error}")
 

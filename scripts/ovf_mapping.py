@@ -399,6 +399,7 @@ def main():
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--tcl", type=Path, help="edits to write, as database commands")
     parser.add_argument("--report", type=Path, help="inventory, count and assignment")
+    parser.add_argument("--taken", type=Path, help="names of the spares taken, one a line")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -487,6 +488,8 @@ def main():
                 return 1
         if args.tcl:
             write_tcl(args.tcl, design, new_nets, rewired, sorted(choice.values()))
+        if args.taken:
+            args.taken.write_text("\n".join(sorted(choice.values())) + "\n")
         text = "\n".join(lines) + "\n"
         if args.report:
             args.report.write_text(text)
