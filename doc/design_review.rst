@@ -172,3 +172,49 @@ The plan for the 1.2 GHz grade (plan, Speed grade 1.2 GHz) was reviewed against 
      - An open grade would fail the release of the two signed-off levels.
      - ``make signoff`` fails unless the frozen block and the change order pass, and reports the grade's verdict apart. An open grade with only its listed pending rows passes the target, and a failed check of the grade fails it.
      - The release run of ``make signoff``
+
+Overflow report
+---------------
+
+The plan of the overflow report (plan, Overflow report, metal-only change) was reviewed against the grade's final layout, its spare cells and the interface specification before the change was made. Each finding below names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 34 8 24 12
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OV-1
+     - A saturating ``PROPOSALS`` stops numbering the proposals.
+     - ``PROPOSALS`` stops at 65,535, and only ``rst_n`` clears it. After about 64 frames every later overflow would read 65,535 in ``OVERFLOW_LAST``.
+     - high
+     - ``PROPOSALS`` wraps modulo 2^16, a change of the interface specification (Overflow report), and the host matches the number modulo 2^16.
+     - ``make ovf-wrap-test`` (a Yosys SAT proof on the refill unit, which fails on the saturating RTL), and the sign-off's equiv check of the edited netlist
+   * - OV-2
+     - ``OVERFLOWS`` and ``OVERFLOW_LAST`` come from different snapshots.
+     - The ring carries one register per frame, and the core loads a new status snapshot as soon as the ring has taken the last one. An overflow that reaches the ring between the two reads gives the old count with the new number (0 and 1), a pair that never existed, and the host misses or misnames the proposal.
+     - high
+     - The reading rule of the interface specification (Overflow report): ``OVERFLOWS``, ``OVERFLOW_LAST``, ``OVERFLOWS`` again, and the pair accepted only when both counts agree.
+     - ``overlap``, whose ``report_send`` and ``report`` commands land an overflow between the reads. The log shows "report: rejected OVERFLOWS 0, OVERFLOW_LAST 1, OVERFLOWS 1" and then "report: accepted OVERFLOWS 1, OVERFLOW_LAST 1 after 2 attempts".
+   * - OV-3
+     - The spares cannot hold a plain design of the register.
+     - A plain design needs 48 flip-flops on gated clocks. The grade has 32 spare flip-flops on ``ring_clk`` and 32 on ``clk``, and a metal-only change can neither add flip-flops nor change the clock tree.
+     - high
+     - A ring-side circuit of 17 ``ring_clk`` flip-flops (16 register bits loaded from the snapshot in which bit 0 of ``OVERFLOWS`` changed, and a parity bit), which hold their value by recirculation instead of a clock gate. The plan's count takes 132 spares.
+     - ``scripts/ovf_mapping.py``, its count and its simulation check against the synthesized patched RTL, and the sign-off's frozen and equiv checks
+   * - OV-4
+     - A core-side capture would have no spare and would slow ``OVERFLOWS``.
+     - No ``clk`` spare flip-flop stands near the counters, and a new load on ``overflow_event`` would slow the path into the ``OVERFLOWS`` counter at 833 ps.
+     - medium
+     - No ``clk`` flip-flop is taken and ``overflow_event`` gets no load. The only core-side edit is the wrap of bit 15 of ``PROPOSALS``, estimated at +185 ps of setup slack at SS and +206 ps after routing.
+     - The plan's per-net estimate (``make ovf-paths``) and the sign-off's timing
+   * - OV-5
+     - The level's layout checks do not fit in CI.
+     - The edited netlist needs the grade's whole layout before the change can be made, so checking the level's layout and equivalence would add that layout run to every CI run.
+     - low
+     - CI runs the level's lock, design and bench checks, the wrap proof, and the early check on the synthesized patched netlist. The layout and equivalence are left to ``make signoff``.
+     - CI's duration, measured at release 1.2 (release 1.2 record)

@@ -223,7 +223,10 @@ The ring node passes each byte from ``ring_din`` to ``ring_dout`` two ``ring_clk
      - core ready, update pending
    * - 0x11 to 0x15
      - ``PROPOSALS``, ``OVERFLOWS``, ``DROPS``, ``AXI_ERRORS``, ``BAD_KEYS``
-     - 16-bit counters, saturating, cleared by ``rst_n`` only
+     - 16-bit counters, saturating (``PROPOSALS`` wraps at ``rpe_1g2_ovf``), cleared by ``rst_n`` only
+   * - 0x16
+     - reserved
+     - reads 0 (``OVERFLOW_LAST`` at ``rpe_1g2_ovf``)
 
 Registers 0x01 to 0x0B reach the core only through an update. The host must not send a proposal meant for the new configuration before ``UPDATE`` reads 0.
 
@@ -244,11 +247,11 @@ Window overflow
 
 The window is the block's known weakness (design review, Cases found in the plan, case f, open). The linear index runs x-major, so the index range ``[lo, hi]`` of a proposal takes in whole x-slabs of the grid, far beyond the box in y and z. Where the scene is dense, a range can hold more than 1,024 table voxels, most of them outside the box. The window then fills before the box's own voxels arrive, the proposal starts with what is present, and ``OVERFLOWS`` counts it. Its pooled words are returned as usual but lack voxels.
 
-- The host must treat the results of a frame in which ``OVERFLOWS`` rose as incomplete. The counter does not say which proposal overflowed.
+- The host must treat the results of a frame in which ``OVERFLOWS`` rose as incomplete. The counter does not say which proposal overflowed. This holds for the frozen block, the change order and the grade. At ``rpe_1g2_ovf`` the block names the proposal, and the host sends it again as described under Overflow report.
 - The host can find these proposals before it sends them. It computes ``[lo, hi]`` of each proposal as the interface specification gives (Index range of a proposal) and counts the table voxels in that range. A proposal whose count exceeds 1,024 overflows. The ``overlap`` bench run sends one such proposal, with more than 1,100 voxels in its range, and sees it overflow and counted. No test checks the rule more widely.
 - Such a proposal can be pooled from a table of its own that holds only the voxels inside its per-axis ranges (``X_lo`` to ``X_hi``, ``Y_lo`` to ``Y_hi``, ``Z_lo`` to ``Z_hi``), as long as that table holds at most 1,024 voxels. Every neighbour of its grid points lies inside those ranges, so the result is complete. Loading that table, and the main table again afterwards, is a table change, in which the window empties and the hash clear runs. No testbench run covers this use.
 
-No fix is built into the block.
+No fix is built into the block. The overflow report names the proposal but leaves the window rule as it is.
 
 Scan
 ----
@@ -451,3 +454,99 @@ The AXI read data inputs hold both the worst setup slack (into the beat register
 The IR figures rest on the same bump map as 1.0. The worst VDD drop is at accumulator bank 4, (231.818, 156.528) um, and the worst VSS drop at a clock leaf buffer at (213.084, 139.320) um. The macros keep their energy per access and leakage, so their power rises with the clock, to 34.8 mW at the workload's activity.
 
 ``make views LEVEL=1g2`` writes the grade's LEF, Liberty models, SPEF, netlist, GDS and constraints (``rpe_1g2_func.sdc`` and ``rpe_1g2_shift.sdc``). As with 1.0, the views time on their own extraction and give setup +18.7 ps at SS and hold +12.1 ps at FF. The sign-off figures above are the block's margins.
+
+Overflow report
+---------------
+
+The overflow report (sign-off level ``rpe_1g2_ovf``) is the 1.2 GHz grade with one more ring register, ``OVERFLOW_LAST`` (0x16), which names the last proposal that overflowed the window. The host can then send that proposal again and keep the rest of the frame, where the older levels make it discard the whole frame. The change is made in metal on the grade's routed layout of release 1.1, so the die, pins, cells and clock tree are the grade's and its port budgets and constraints apply unchanged. The register and its timing are defined in the interface specification (Overflow report). The layout figures below come from run A.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - At ``rpe_1g2_ovf``
+   * - 0x11
+     - ``PROPOSALS``
+     - proposals retired since ``rst_n``, modulo 2^16, wrapping from 65,535 to 0
+   * - 0x16
+     - ``OVERFLOW_LAST``
+     - number of the last proposal that started on overflow, 0 while ``OVERFLOWS`` is 0
+
+A proposal's number is the count of proposals retired before it since ``rst_n``, modulo 2^16, so the first proposal after ``rst_n`` is number 0. ``RESTART``, ``UPDATE`` and ``ring_rst_n`` leave ``OVERFLOW_LAST`` as it is. ``OVERFLOWS``, ``DROPS``, ``AXI_ERRORS`` and ``BAD_KEYS`` still saturate at 65,535, and once ``OVERFLOWS`` has saturated neither register moves until ``rst_n``.
+
+The wrap of ``PROPOSALS`` changes a released register. A host that takes rates from it must subtract modulo 2^16. A whole turn of the count takes at least 11.8 ms at 833 ps, so a host that reads it more often than that sees every wrap.
+
+Finding the overflowed proposal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring carries one register per frame, so ``OVERFLOWS`` and ``OVERFLOW_LAST`` are read from different status snapshots and need not belong to the same overflow. The host takes a consistent pair as follows:
+
+1. Read ``OVERFLOWS``, then ``OVERFLOW_LAST``, then ``OVERFLOWS`` again.
+2. Accept the pair when both reads of ``OVERFLOWS`` agree. Otherwise repeat the three reads.
+
+An accepted pair always belongs to one overflow, as long as ``rst_n`` is not asserted between the reads. The host reads it at the end of a frame, once ``PROPOSALS`` shows every proposal of the frame retired. The counters travel in one snapshot, so ``OVERFLOWS`` then includes every overflow of the frame.
+
+The host keeps its own count of the proposals it has sent since ``rst_n``, resends included. The proposal that overflowed is the one that had ``OVERFLOW_LAST`` proposals before it in that count, modulo 2^16. What the host does next depends on how far ``OVERFLOWS`` rose since the previous accepted pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rise of ``OVERFLOWS``
+     - Host action
+   * - 0
+     - none, no proposal overflowed
+   * - 1
+     - send the named proposal again (below)
+   * - 2 or more
+     - discard the frame, or the proposals sent since the previous accepted pair, as at the older levels
+
+Only the last overflow is named, so a rise of two or more cannot be repaired proposal by proposal. A host that expects dense frames can read a pair more often within the frame to narrow what it discards.
+
+Sending the proposal again
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window rule is unchanged at this level, so the proposal overflows again if it is sent on the same table. It cannot be sent again within the frame either, because proposals must arrive in non-decreasing order of ``lo`` and its ``lo`` lies behind those already sent.
+
+The host therefore lets the frame finish and keeps the pooled words of every other proposal. It then sends the overflowed proposal alone, as a small frame on a table of its own that holds only the voxels inside the proposal's per-axis ranges (see Window overflow). The new table is loaded by an update with ``RESTART``, which empties the window and reruns the hash clear. The resend's pooled words replace those of the overflowed proposal. If that table still holds more than 1,024 voxels, the resend overflows as well and the proposal's results must be discarded.
+
+No testbench run covers a resend. The ``overlap`` run loads a second table that overflows on purpose, checks the number in ``OVERFLOW_LAST``, and reads a pair under the rule above while an overflow lands between the reads.
+
+Layout
+~~~~~~
+
+Run A took 132 of the grade's 286 spare cells and wired them up in metal. No cell was added, removed, resized or moved, and the sign-off's frozen check found no change in the base layers or the clock tree and the grade's pins, pin order and outline. 241 nets got new pins, and the router rerouted 250 nets in all.
+
+.. list-table:: Masks of ``rpe_1g2_ovf`` against ``rpe_1g2``
+   :header-rows: 1
+
+   * - Layers
+     - Change
+   * - Base layers (cells and fill), V0
+     - unchanged
+   * - M1 to M7, V1 to V6
+     - new and rerouted wires and vias
+   * - V7, M8, V8, M9
+     - unchanged
+
+The 17 new flip-flops (16 register bits and a parity bit) are on ``ring_clk`` and are spliced into scan chain 15, which grows from 678 to 695 flip-flops. The other chains are unchanged. The test program must take chain 15's order from this level's netlist.
+
+Every new path runs on ``ring_clk`` except the wrap of ``PROPOSALS``, which adds a gate to bit 15 of the counter on ``clk``.
+
+.. list-table:: Worst new paths of run A
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Path
+   * - Setup at SS
+     - +206 ps
+     - into bit 15 of ``PROPOSALS`` (``clk``)
+   * - Hold at FF
+     - +27.0 ps
+     - a scan link into a new flip-flop
+
+``make views LEVEL=ovf`` builds the level's views from its final layout into ``build/views/ovf``, with the grade's constraint files, one corner a session. On run A it passed its LEF and Liberty checks, and its own timing gave setup +18.7 ps at SS and hold +13.7 ps at FF in the functional mode, and setup +525.8 ps in the shift mode (``rpe_1g2``: +18.7, +12.1 and +526.5 ps). The netlist, GDS and SPEF differ from the grade's by construction, since cells are rewired and wires rerouted. Which parts of the LEF and the Liberty models differ from the grade's views is given in the release 1.2 record, from both levels' views built in one checkout.

@@ -21,3 +21,9 @@ grade_A,2026-12-21,568e640,6_final,23.8,0.0,10.7,0,0,7998.8,56099,speed grade: f
 grade_B,2026-12-21,962d23f,6_final,n/a,n/a,n/a,0,n/a,n/a,49148,speed grade: chains along the tree and 12 ps scan margin; 2186 hold buffers; sign-off stopped after FAIL of equiv (83 registers) and of the workload on the final netlist: the stitch rewired a functional inverter
 grade_C,2026-12-21,e691026,6_final,13.5,0.0,9.1,0,0,7431.4,49189,speed grade final: full sign-off SIGNOFF PASS (28 pass) with --record; 2276 hold buffers (4.6%); SLVT 7.8%; power 53.5 mW; IR 1.97%
 release_1.1_1g2,2026-12-21,154646c,6_final,13.5,0.0,9.1,0,0,7431.4,49189,make signoff from a clean checkout: SIGNOFF PASS for rpe (28) rpe_eco (29) and rpe_1g2 (29); own scripts pass on each; 7448 s; grade layout equal to run C; 1.0 layouts equal to release 1.0
+ovf_0,2026-12-21,plan and mapping of 8f60362,ovf_eco,n/a,n/a,n/a,n/a,n/a,7431.4,49189,overflow report stage: stopped at the first edit (ODB-0370: the spare gates are dont_touch)
+ovf_1,2026-12-21,ovf stage with layer range M2-M6,6_final,-0.2,n/a,n/a,0,n/a,7431.4,49189,overflow report: narrowed layer range rerouted 3505 untouched nets; one write-data net of accumulator bank 2 at -0.2 ps setup; 6 far NAND inputs at 320.3 ps slew at SS
+ovf_2,2026-12-21,ovf stage with four load copies and the flow's layer range,6_final,14.5,0.0,11.5,0,n/a,7431.4,49189,overflow report: 118 nets changed in the DEF (9 untouched); flow report as the start; new wires on M1-M7 (53 segments on M7)
+ovf_3,2026-12-21,run 2 with global-route adjustment 1.0 on M7,6_final,n/a,n/a,n/a,0,n/a,7431.4,49189,overflow report: M7 still took new segments; setting dropped
+ovf_4,2026-12-21,run 3 with detailed-route top layer M6,6_final,n/a,n/a,n/a,0,n/a,7431.4,49189,overflow report: 2868 nets with M7 wires rerouted; M7 cannot be kept; frozen layers V7 M8 V8 M9
+ovf_A,2026-12-21,0e7bc1a stage (run 2's configuration),6_final,13.6,0.0,7.8,0,0,7431.4,49189,overflow report final: 132 spares taken; 0 cells added removed resized or moved; 250 nets rerouted; sign-off run 1 FAIL (equiv 329 product registers undecided against a fresh synthesis; record); run 2 with synthesis like the grade's choices SIGNOFF PASS (29) with --record

@@ -37,6 +37,25 @@ rpe_1g2,setup_slack_ns,0.013509
 rpe_1g2,synth_cells,41223
 rpe_1g2,timed_endpoints,43126
 rpe_1g2,wire_length_um,542966
+rpe_1g2_ovf,bench_agg_lanes,32
+rpe_1g2_ovf,bench_idle_latency_cycles,2057
+rpe_1g2_ovf,bench_proposal_cycles,3451
+rpe_1g2_ovf,bench_steady_from_ns,103676
+rpe_1g2_ovf,bench_steady_to_ns,120925
+rpe_1g2_ovf,cell_area_um2,7431.4
+rpe_1g2_ovf,core_area_um2,45425.9
+rpe_1g2_ovf,die_area_um2,47785.1
+rpe_1g2_ovf,excepted_endpoints,1396
+rpe_1g2_ovf,exceptions,18
+rpe_1g2_ovf,hold_slack_ns,0.007777
+rpe_1g2_ovf,max_delays_ns,0.833
+rpe_1g2_ovf,period_ns,0.833
+rpe_1g2_ovf,power_mw,53.4864
+rpe_1g2_ovf,proposal_cycles_at_32_lanes,3451
+rpe_1g2_ovf,setup_slack_ns,0.01357
+rpe_1g2_ovf,synth_cells,41143
+rpe_1g2_ovf,timed_endpoints,43194
+rpe_1g2_ovf,wire_length_um,546331
 rpe_eco,bench_agg_lanes,32
 rpe_eco,bench_idle_latency_cycles,2057
 rpe_eco,bench_proposal_cycles,3451
