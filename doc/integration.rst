@@ -549,4 +549,22 @@ Every new path runs on ``ring_clk`` except the wrap of ``PROPOSALS``, which adds
      - +27.0 ps
      - a scan link into a new flip-flop
 
-``make views LEVEL=ovf`` builds the level's views from its final layout into ``build/views/ovf``, with the grade's constraint files, one corner a session. On run A it passed its LEF and Liberty checks, and its own timing gave setup +18.7 ps at SS and hold +13.7 ps at FF in the functional mode, and setup +525.8 ps in the shift mode (``rpe_1g2``: +18.7, +12.1 and +526.5 ps). The netlist, GDS and SPEF differ from the grade's by construction, since cells are rewired and wires rerouted. Which parts of the LEF and the Liberty models differ from the grade's views is given in the release 1.2 record, from both levels' views built in one checkout.
+``make views LEVEL=ovf`` builds the level's views from its final layout into ``build/views/ovf``, with the grade's constraint files, one corner a session. In the release 1.2 checkout both ``make views LEVEL=1g2`` and ``make views LEVEL=ovf`` passed their LEF and Liberty checks, and ``make views-compare`` (``scripts/views_compare.py``) compared the two:
+
+.. list-table:: Views of ``rpe_1g2_ovf`` against ``rpe_1g2`` (release 1.2 checkout)
+   :header-rows: 1
+
+   * - View
+     - Difference
+   * - LEF abstract
+     - none, byte for byte: the top's abstract and pin map stay valid
+   * - Liberty models (SS, TT, FF)
+     - the same 755 pins and 3,020 arcs; every value moves a little with the rerouted nets. Clock-to-output rises by up to 13.5 ps at SS, on ``scan_out[15]``, whose chain ends on ``u_ring.byte_in[5]``, a ring register that gains a spare AND2 load for the address decode; input setup and hold constraints move by under 1 ps; the capacitance of ``ring_dout[0]`` to ``[3]`` and ``[5]`` rises by up to 0.26 fF; the ``ring_clk`` minimum period rises from 931 to 1,045 ps at SS with the new ring paths, against the 10 ns period
+   * - Netlist, GDS, SPEF
+     - differ, since spares are rewired and nets rerouted
+   * - Timing models' SDC
+     - the input and output delays name a different reference register (``u_agg.g_lane[5].u_lane.result[1]`` in place of the grade's ``result[8]``), picked by the grade's constraints from the clock arrivals; the mode SDCs themselves are the grade's files
+   * - Own timing of the views
+     - setup +18.7 ps at SS and hold +13.7 ps at FF in the functional mode (grade: +18.7 and +12.1 ps), setup +525.8 ps in the shift mode (grade: +526.5 ps)
+
+A top that has integrated ``rpe_1g2`` keeps its floorplan and abstract, and takes the new Liberty models, netlist, GDS and SPEF.

@@ -82,3 +82,13 @@ $(VIEWS)/timing/summary.txt: $(VIEWS_ROWS) scripts/views.py
 $(VIEWS)/ir/ir.txt: FORCE
 	@rm -f $@
 	python3 scripts/views.py ir --run $(VIEWS_RUN) --def $(VIEWS_DEF) --gds $(VIEWS_FROM)/$(TOP)_final.gds --out $(@D)
+
+# COMPARISON OF TWO LEVELS' VIEWS
+# make views-compare (VIEWS_A=1g2 VIEWS_B=ovf by default) reports which views differ, and for
+# the LEF and each Liberty model in what. Both levels' views must have been built.
+VIEWS_A ?= 1g2
+VIEWS_B ?= ovf
+.PHONY: views-compare
+views-compare:
+	python3 scripts/views_compare.py build/views/$(VIEWS_A) build/views/$(VIEWS_B) > build/views/compare_$(VIEWS_A)_$(VIEWS_B).txt; \
+	  status=$$?; cat build/views/compare_$(VIEWS_A)_$(VIEWS_B).txt; exit $$status
