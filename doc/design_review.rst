@@ -217,4 +217,4 @@ The plan of the overflow report (plan, Overflow report, metal-only change) was r
      - The edited netlist needs the grade's whole layout before the change can be made, so checking the level's layout and equivalence would add that layout run to every CI run.
      - low
      - CI runs the level's lock, design and bench checks, the wrap proof, and the early check on the synthesized patched netlist. The layout and equivalence are left to ``make signoff``.
-     - CI's duration, measured at release 1.2 (release 1.2 record)
+     - CI's duration: 951 s from a clean checkout at release 1.2 (run record "Release 1.2", CI)
