@@ -111,3 +111,16 @@ CI
 --
 
 ``.ci/run`` passed from a clean checkout of commit ade8fd3 with an empty HOME in 951 s (15 min 51 s), alongside the release run. It ran the overflow report's lock, design and bench checks, the wrap proof and the early sign-off on its synthesized netlist, after the checks of the three earlier levels.
+
+Reproduction
+------------
+
+``make reproduce`` ran from a clean checkout of commit 46a8063 (release 1.2 with the reproduction of its layout added) in a new build folder, with an empty HOME. It rebuilt the four levels in 826 s and found every final layout equal to its recorded hashes:
+
+.. code-block:: text
+
+   layout_hash: PASS: 4 of 4 equal      (runs/release_1.0.sha256: frozen block and change order)
+   layout_hash: PASS: 2 of 2 equal      (runs/release_1.1.sha256: speed grade)
+   layout_hash: equal def b51d071960256ec6f4dc4a931e7c8780eb2be57b9638fed0183521884c558fbb build/ovf/final/rpe_final.def
+   layout_hash: equal gds 895d8b50c23683f1ff49b5ac8e7a59bb082fb589cc630e5fae64eea1417b2c2d build/ovf/final/rpe_final.gds
+   layout_hash: PASS: 2 of 2 equal      (runs/release_1.2.sha256: overflow report)
