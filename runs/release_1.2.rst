@@ -115,7 +115,7 @@ CI
 Reproduction
 ------------
 
-``make reproduce`` ran from a clean checkout of commit 46a8063 (release 1.2 with the reproduction of its layout added) in a new build folder, with an empty HOME. It rebuilt the four levels in 826 s and found every final layout equal to its recorded hashes:
+``make reproduce`` ran from a clean checkout of commit 46a8063 (release 1.2 with the reproduction of its layout added) in a new build folder, with an empty HOME. It rebuilt the four levels in 760 s (826 s for the whole target) and found every final layout equal to its recorded hashes:
 
 .. code-block:: text
 

@@ -28,4 +28,4 @@ ovf_3,2026-12-21,run 2 with global-route adjustment 1.0 on M7,6_final,n/a,n/a,n/
 ovf_4,2026-12-21,run 3 with detailed-route top layer M6,6_final,n/a,n/a,n/a,0,n/a,7431.4,49189,overflow report: 2868 nets with M7 wires rerouted; M7 cannot be kept; frozen layers V7 M8 V8 M9
 ovf_A,2026-12-21,0e7bc1a stage (run 2's configuration),6_final,13.6,0.0,7.8,0,0,7431.4,49189,overflow report final: 132 spares taken; 0 cells added removed resized or moved; 250 nets rerouted; sign-off run 1 FAIL (equiv 329 product registers undecided against a fresh synthesis; record); run 2 with synthesis like the grade's choices SIGNOFF PASS (29) with --record
 release_1.2_ovf,2026-12-21,ade8fd3,6_final,13.6,0.0,7.8,0,0,7431.4,49189,make signoff from a clean checkout: SIGNOFF PASS for rpe (28) rpe_eco (29) rpe_1g2 (29) and rpe_1g2_ovf (29); own scripts pass on each; 6483 s; overflow report layout equal to run A; earlier layouts equal to releases 1.0 and 1.1
-reproduce_1.2,2026-12-21,46a8063,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make reproduce from a clean checkout: four levels rebuilt in 826 s; all 8 layout hashes of releases 1.0 1.1 and 1.2 equal
+reproduce_1.2,2026-12-21,46a8063,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make reproduce from a clean checkout: four levels rebuilt in 760 s (826 s in all); all 8 layout hashes of releases 1.0 1.1 and 1.2 equal
