@@ -19,7 +19,9 @@ clean: clean-backend
 clean-backend:
 	rm -rf $(FINAL_DIR) $(ROUTED_PICTURE) $(BUILD)/picture_routed.log
 
-BACKEND_SETTINGS = flow/config.mk flow/backend_config.mk flow/stage_report.tcl $(FLOW_EXTRA_INPUTS)
+# Further files that a variant reads from the clock tree on
+BACKEND_EXTRA_INPUTS ?=
+BACKEND_SETTINGS = flow/config.mk flow/backend_config.mk flow/stage_report.tcl $(FLOW_EXTRA_INPUTS) $(BACKEND_EXTRA_INPUTS)
 CTS_INPUTS = $(PLACED_DEF) $(FUNC_SDC) $(BACKEND_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS = $(DEF_DIR)/4_1_cts.def $(BACKEND_SETTINGS) flow/global_route_post.tcl
 ROUTE_INPUTS = $(DEF_DIR)/5_1_grt.def $(RESULTS)/route.guide $(BACKEND_SETTINGS)
