@@ -55,6 +55,27 @@ def loads_of(netlist, name, outputs):
     return loads
 
 
+# ENDPOINTS BEHIND EACH BUFFER
+# A buffer takes the class of the pins that its output reaches through further buffers and
+# inverters. Where these are of several classes, the first class of CLASSES wins. The hold
+# buffers' own loads are given in direct.
+def endpoints(netlist, macros, outputs, direct, name):
+    found = set()
+    stack = [name]
+    for _ in range(TRACE_LIMIT):
+        if not stack:
+            return found
+        current = stack.pop()
+        loads = direct[current] if current in direct else loads_of(netlist, current, outputs)
+        for instance, pin in loads:
+            if instance in direct or (instance != "<port>" and PASSING.match(netlist.instances[instance][0])
+                                      and pin == "A"):
+                stack.append(instance)
+            else:
+                found.add(endpoint_class(netlist, macros, instance, pin))
+    raise HoldError(f"the buffers behind {name} have no end in {TRACE_LIMIT} steps")
+
+
 def main():
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
     root = Path(__file__).resolve().parent.parent
@@ -90,32 +111,14 @@ def main():
         except HoldError as error:
             failures.append(str(error))
 
-    # ENDPOINTS BEHIND EACH BUFFER
-    # A buffer takes the class of the pins that its output reaches through further buffers and
-    # inverters. Where these are of several classes, the first class of CLASSES wins.
-    def endpoints(name):
-        found = set()
-        stack = [name]
-        for _ in range(TRACE_LIMIT):
-            if not stack:
-                return found
-            current = stack.pop()
-            loads = direct[current] if current in direct else loads_of(netlist, current, outputs)
-            for instance, pin in loads:
-                if instance in direct or (instance != "<port>" and PASSING.match(netlist.instances[instance][0])
-                                          and pin == "A"):
-                    stack.append(instance)
-                else:
-                    found.add(endpoint_class(netlist, macros, instance, pin))
-        raise HoldError(f"the buffers behind {name} have no end in {TRACE_LIMIT} steps")
-
+    # BUFFERS BY ENDPOINT CLASS
     # Each class counts its buffers, those whose output reaches the pin directly, and those
     # that drive another hold buffer.
     table = {kind: [0, 0, 0] for kind in CLASSES}
     fed_by_hold = 0
     for name in direct:
         try:
-            kinds = endpoints(name)
+            kinds = endpoints(netlist, macros, outputs, direct, name)
         except HoldError as error:
             failures.append(str(error))
             continue
