@@ -109,6 +109,8 @@ include tools/eco.mk
 include mk/grade.mk
 include mk/ovf.mk
 include tools/ovf.mk
+include mk/lp.mk
+include mk/power.mk
 include mk/reproduce.mk
 
 clean:
@@ -133,7 +135,7 @@ early: $(BUILD)/place.done
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off, then the layout through placement and its checks, then the
-# change order's level and the speed grade's.
+# change order's level, the speed grade's, the overflow report's and the power recovery level's.
 ci:
 	python3 model/gen_cases.py --check
 	$(MAKE) macro-libs
@@ -143,6 +145,7 @@ ci:
 	$(MAKE) ci-eco
 	$(MAKE) ci-grade
 	$(MAKE) ci-ovf
+	$(MAKE) ci-lp
 
 # The change order's level: its patched copy's function checks and its constraints on the
 # synthesized netlist of the patched RTL.
@@ -168,3 +171,14 @@ ci-ovf: build/ovf/flow/synth/$(TOP)_synth.v
 	signoff run signoff/$(TOP)_1g2_ovf.toml --only lock,design,bench --out build/signoff/ci_ovf
 	$(MAKE) ovf-wrap-test
 	signoff run signoff/$(TOP)_1g2_ovf.toml --early build/ovf/flow/synth/$(TOP)_synth.v --out build/signoff/ci_ovf_early
+
+# The power recovery level's lock, design and bench checks, its constraint files, its first-hit
+# latency, and its constraints on the synthesized netlist of its RTL; then the tests of the
+# sign-off summary and of the power analysis on planted faults.
+.PHONY: ci-lp
+ci-lp: build/lp/src.done
+	signoff run signoff/$(TOP)_lp.toml --only lock,design,bench --out build/signoff/ci_lp
+	$(MAKE) lp-check-constraints lp-latency-sim
+	$(MAKE) lp-synth
+	signoff run signoff/$(TOP)_lp.toml --early build/lp/flow/synth/$(TOP)_synth.v --out build/signoff/ci_lp_early
+	$(MAKE) signoff-summary-test power-classes-test

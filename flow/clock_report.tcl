@@ -95,6 +95,7 @@ foreach {name pins} $groups {
 set latest ""
 set latest_arrival -1
 foreach pin [dict get $register_pins clk] {
+  if {![llength [get_pins -quiet [get_full_name [$pin instance]]/D]]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival ne "" && $arrival > $latest_arrival} {
     set latest $pin

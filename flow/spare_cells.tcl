@@ -24,6 +24,11 @@ set spare_groups {
   config  {^u_cfg\.core_config}             clk      {SDFHx1_ASAP7_75t_R 16 XOR2x1_ASAP7_75t_R 16 NOR2x1_ASAP7_75t_R 6 NAND2x1_ASAP7_75t_R 6 INVx1_ASAP7_75t_R 4}
 }
 
+# A level may give its own list of groups in this form
+if {[info exists ::env(RPE_SPARE_GROUPS)]} {
+  source $::env(RPE_SPARE_GROUPS)
+}
+
 proc rpe_unit_centre {block pattern} {
   set sum_x 0
   set sum_y 0

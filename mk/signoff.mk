@@ -35,35 +35,37 @@ SIGNOFF_JOBS ?= 8
 verdict_of = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null || echo none
 
 # LEVELS
-# make signoff takes the frozen block, its change order, the speed grade and the overflow report
-# on the grade in turn, and LEVEL (frozen, eco, 1g2 or ovf) on the command line takes one. It
-# fails unless every level taken gives SIGNOFF PASS and passes the project's scripts.
-SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),frozen eco 1g2 ovf)
+# make signoff takes the frozen block, its change order, the speed grade, the overflow report
+# on the grade and the power recovery level in turn, and LEVEL (frozen, eco, 1g2, ovf or lp) on
+# the command line takes one. It fails unless every released level gives SIGNOFF PASS and
+# passes the project's scripts. The power recovery level passes its scripts too, and its
+# sign-off may also be SIGNOFF OPEN, where every failed item is a row of signoff/pending. That
+# verdict is reported apart.
+SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),frozen eco 1g2 ovf lp)
 SIGNOFF_SUMMARY := build/signoff/levels.txt
 
 ifneq ($(filter signoff signoff-frozen,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build/flow)
 $(error the sign-off configuration reads the layout under build/flow, not $(BUILD))
 endif
-ifneq ($(filter-out frozen eco 1g2 ovf,$(SIGNOFF_LEVELS)),)
-$(error LEVEL is frozen, eco, 1g2 or ovf, not '$(LEVEL)')
+ifneq ($(filter-out frozen eco 1g2 ovf lp,$(SIGNOFF_LEVELS)),)
+$(error LEVEL is frozen, eco, 1g2, ovf or lp, not '$(LEVEL)')
 endif
 endif
 
-.PHONY: signoff-frozen signoff-1g2 signoff-ovf
+.PHONY: signoff-frozen signoff-1g2 signoff-ovf signoff-lp signoff-summary
 signoff: $(POWER_LIBS)
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) && rm -f $(SIGNOFF_SUMMARY)
 	@$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory signoff-$(level); \
-	  echo "$(level) $$?" >> $(SIGNOFF_SUMMARY);)
-	@failed=""; while read level status; do \
-	  case $$level in frozen) run=$(SIGNOFF_OUT);; eco) run=$(ECO_SIGNOFF_OUT);; 1g2) run=$(GRADE_SIGNOFF_OUT);; \
-	    ovf) run=$(OVF_SIGNOFF_OUT);; esac; \
-	  verdict=$$($(call verdict_of,$$run/report.json)); \
-	  echo "make signoff: $$level: sign-off $$verdict, level target $$([ $$status = 0 ] && echo passed || echo failed)"; \
-	  [ $$status = 0 ] || failed="$$failed $$level"; \
-	done < $(SIGNOFF_SUMMARY); \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
-	@echo "make signoff: every level taken passed its target"
+	  echo "$(level) $$? $(call level_run,$(level))/report.json" >> $(SIGNOFF_SUMMARY);)
+	@$(MAKE) --no-print-directory signoff-summary
+
+# The summary reads each level's target status and sign-off report, and passes only if every
+# released level gave SIGNOFF PASS and the power recovery level PASS or OPEN, each with its
+# target passed.
+level_run = $(if $(filter frozen,$(1)),$(SIGNOFF_OUT),$(if $(filter eco,$(1)),$(ECO_SIGNOFF_OUT),$(if $(filter 1g2,$(1)),$(GRADE_SIGNOFF_OUT),$(if $(filter ovf,$(1)),$(OVF_SIGNOFF_OUT),$(LP_SIGNOFF_OUT)))))
+signoff-summary:
+	python3 scripts/signoff_levels.py $(SIGNOFF_SUMMARY) --open-allowed lp
 
 signoff-frozen: $(BUILD)/final.done $(POWER_LIBS)
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_OUT)/report.json
@@ -158,3 +160,56 @@ signoff-ovf: build/eco/final.done $(POWER_LIBS)
 	  || echo reset-sim >> $(OVF_SIGNOFF_FAILED)
 	@if [ -s $(OVF_SIGNOFF_FAILED) ]; then echo "overflow report sign-off failed:" $$(cat $(OVF_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
 	@echo "make signoff-ovf: every part passed"
+
+# SIGN-OFF OF THE POWER RECOVERY LEVEL
+# Laid out anew in the change order's die and pins, and judged with the grade's scripts. Its
+# sign-off may stay open on rows of signoff/pending, and the target then passes with the
+# verdict OPEN, which the summary reports apart.
+LP_SIGNOFF_OUT := build/signoff/$(TOP)_lp
+LP_SIGNOFF_FAILED := $(LP_SIGNOFF_OUT).failed
+LP_FINAL := build/lp/flow/final
+LP_FINAL_DEF := $(LP_FINAL)/$(TOP)_final.def
+LP_FINAL_NETLIST := $(LP_FINAL)/$(TOP)_final.v
+
+signoff-lp: build/eco/final.done $(POWER_LIBS)
+	@mkdir -p $(dir $(LP_SIGNOFF_FAILED)) && rm -f $(LP_SIGNOFF_FAILED) $(LP_SIGNOFF_OUT)/report.json
+	$(MAKE) --no-print-directory lp-final || echo layout >> $(LP_SIGNOFF_FAILED)
+	python3 scripts/grade_floorplan.py $(ECO_FINAL_DEF) --check grade/floorplan.def || echo floorplan-def >> $(LP_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory lp-check-constraints || echo constraints >> $(LP_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory lp-latency-sim || echo latency-sim >> $(LP_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory lp-check-floorplan-final || echo check-floorplan >> $(LP_SIGNOFF_FAILED)
+	python3 scripts/bump_sources.py $(LP_FINAL_DEF) --check $(BUMP_SOURCES) || echo bump-sources >> $(LP_SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_lp.toml -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(LP_SIGNOFF_FAILED)
+	@verdict=$$($(call verdict_of,$(LP_SIGNOFF_OUT)/report.json)); echo "power recovery sign-off verdict: $$verdict"; \
+	  [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || echo "verdict $$verdict" >> $(LP_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory power-classes POWER_RUN=$(LP_SIGNOFF_OUT) POWER_NETLIST=$(LP_FINAL_NETLIST) \
+	  POWER_OUT=build/lp/power_classes || echo power-classes >> $(LP_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory lp-scan-sim SIM_NETLIST=$(LP_FINAL_NETLIST) || echo scan-sim >> $(LP_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory lp-reset-sim SIM_NETLIST=$(LP_FINAL_NETLIST) || echo reset-sim >> $(LP_SIGNOFF_FAILED)
+	@if [ -s $(LP_SIGNOFF_FAILED) ]; then echo "power recovery sign-off failed:" $$(cat $(LP_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
+	@echo "make signoff-lp: every part passed, sign-off $$($(call verdict_of,$(LP_SIGNOFF_OUT)/report.json))"
+
+# SUMMARY ON PLANTED REPORTS
+# The summary must pass an open power recovery level beside four passing released levels, and
+# fail a released level that is open or failed, a level whose target failed, and a missing report.
+SUMMARY_TEST := build/signoff/summary_test
+
+.PHONY: signoff-summary-test
+signoff-summary-test:
+	@rm -rf $(SUMMARY_TEST) && mkdir -p $(SUMMARY_TEST)
+	@for verdict in PASS OPEN FAIL; do echo "{\"verdict\": \"$$verdict\"}" > $(SUMMARY_TEST)/$$verdict.json; done
+	@run() { name=$$1; expect=$$2; shift 2; printf '%s\n' "$$@" > $(SUMMARY_TEST)/$$name.txt; \
+	  python3 scripts/signoff_levels.py $(SUMMARY_TEST)/$$name.txt --open-allowed lp > $(SUMMARY_TEST)/$$name.log 2>&1; \
+	  status=$$?; if { [ $$expect = pass ] && [ $$status = 0 ]; } || { [ $$expect = fail ] && [ $$status = 1 ]; }; then \
+	    echo "signoff-summary-test: $$name: $$expect as expected"; else \
+	    echo "signoff-summary-test: FAIL: $$name gave status $$status, expected $$expect"; cat $(SUMMARY_TEST)/$$name.log; exit 1; fi; }; \
+	d=$(SUMMARY_TEST); \
+	run lp_open pass "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/OPEN.json" && \
+	run all_pass pass "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/PASS.json" && \
+	run released_open fail "frozen 0 $$d/PASS.json" "eco 0 $$d/OPEN.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/OPEN.json" && \
+	run released_failed fail "frozen 1 $$d/FAIL.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/PASS.json" && \
+	run lp_failed fail "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 1 $$d/FAIL.json" && \
+	run lp_target_failed fail "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 1 $$d/OPEN.json" && \
+	run missing_report fail "frozen 0 $$d/PASS.json" "eco 0 $$d/none.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/OPEN.json" && \
+	run garbled fail "frozen zero $$d/PASS.json" && \
+	echo "signoff-summary-test: PASS"

@@ -1,0 +1,48 @@
+# POWER RECOVERY LEVEL (rpe_lp)
+# Release 1.2's function, the overflow report's patched copy with the patches in lp/ on top,
+# laid out anew at 937 ps in the change order's die and pins. Any target of this Makefile
+# runs for the level as lp-TARGET, for example lp-place or lp-final.
+LP_DIR := build/lp
+LP_SRC := $(LP_DIR)/src
+# LP_PATCHES= on the command line builds the level without the RTL change
+LP_PATCHES ?= $(wildcard lp/*.patch)
+LP_INPUTS = $(sort $(shell find $(addprefix $(OVF_SRC)/,$(OVF_COPY)) -type f 2>/dev/null)) $(LP_PATCHES) mk/lp.mk
+
+.PHONY: lp-src
+lp-src: $(LP_DIR)/src.done
+
+$(LP_DIR)/stamps/src.hash: $(OVF_DIR)/src.done FORCE
+	$(call stamp,$(LP_INPUTS),)
+
+$(LP_DIR)/src.done: $(LP_DIR)/stamps/src.hash
+	@rm -rf $(LP_SRC) $@ && mkdir -p $(LP_SRC)
+	cp -r $(addprefix $(OVF_SRC)/,$(OVF_COPY)) $(LP_SRC)/
+	@for patch in $(LP_PATCHES); do \
+	  echo "patch $$patch"; \
+	  patch -d $(LP_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $$patch > $(LP_DIR)/patch.log 2>&1 || { cat $(LP_DIR)/patch.log; echo "lp-src: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+# LAYOUT VARIANT
+LP_BUILD ?= build/lp/flow
+LP_FILES = constraints/rpe_lp_func.sdc grade/floorplan.def $(addprefix flow/lp/,config.mk settings.mk spare_groups.tcl) \
+  $(addprefix flow/grade/,floorplan_post.tcl skip_io_post.tcl)
+LP_BACKEND_FILES = $(addprefix flow/lp/,backend_config.mk power.mk cts_post.tcl global_route_post.tcl) flow/grade/scan_reorder.tcl
+LP_VARS = BUILD=$(LP_BUILD) RTL_DIR=$(LP_SRC)/rtl FUNC_SDC=constraints/rpe_lp_func.sdc \
+  FLOW_CONFIG=flow/lp/config.mk BACKEND_CONFIG=flow/lp/backend_config.mk \
+  FLOW_EXTRA_INPUTS='$(LP_FILES)' BACKEND_EXTRA_INPUTS='$(LP_BACKEND_FILES)' \
+  BENCH_DESIGN=lp/design.json BENCH_DIR=$(LP_SRC)/tb
+
+lp-%: $(LP_DIR)/src.done $(POWER_LIBS) FORCE
+	$(MAKE) --no-print-directory $* $(LP_VARS)
+
+# The period stands once in each constraint file of the level and in its design file
+.PHONY: lp-check-constraints
+lp-check-constraints:
+	@func=$$(sed -n 's/^set clk_period \([0-9.]*\)$$/\1/p' constraints/rpe_lp_func.sdc); \
+	shift=$$(sed -n 's/^set clk_period \([0-9.]*\)$$/\1/p' constraints/rpe_lp_shift.sdc); \
+	design=$$(python3 -c 'import json; print(round(1000 * [c for c in json.load(open("lp/design.json"))["clocks"] if c["port"] == "clk"][0]["period_ns"]))'); \
+	echo "clk period: func $$func ps, shift $$shift ps, design $$design ps"; \
+	[ -n "$$func" ] && [ "$$func" = "$$shift" ] && [ "$$func" = "$$design" ] || { echo "lp-check-constraints: FAIL"; exit 1; }; \
+	echo "lp-check-constraints: PASS"
