@@ -4,20 +4,20 @@ rpe,bench_idle_latency_cycles,2057
 rpe,bench_proposal_cycles,3451
 rpe,bench_steady_from_ns,116365
 rpe,bench_steady_to_ns,135766
-rpe,cell_area_um2,7856.93
+rpe,cell_area_um2,7833.32
 rpe,core_area_um2,45425.9
 rpe,die_area_um2,47785.1
 rpe,excepted_endpoints,1356
 rpe,exceptions,18
-rpe,hold_slack_ns,0.015939
+rpe,hold_slack_ns,0.014158
 rpe,max_delays_ns,0.937
 rpe,period_ns,0.937
-rpe,power_mw,48.2664
+rpe,power_mw,48.4096
 rpe,proposal_cycles_at_32_lanes,3451
-rpe,setup_slack_ns,0.026985
+rpe,setup_slack_ns,0.021158
 rpe,synth_cells,39792
 rpe,timed_endpoints,42962
-rpe,wire_length_um,536636
+rpe,wire_length_um,538889
 rpe_1g2,bench_agg_lanes,32
 rpe_1g2,bench_idle_latency_cycles,2057
 rpe_1g2,bench_proposal_cycles,3451
