@@ -15,6 +15,11 @@ set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_path_exceptions -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
+
+# The kit's hold cells drive weakly, and a long one can leave its load over the slew limit
+# (324 ps against 320 at SS in run 3c), so the design rules are repaired once more.
+repair_design -verbose
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
 set_dont_use $hold_cells
 
 detailed_placement

@@ -15,3 +15,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RPE_FLOW)/grade/skip_io_post.tcl
 
 # SPARE CELLS
 export RPE_SPARE_GROUPS = $(RPE_FLOW)/lp/spare_groups.tcl
+
+# PLACEMENT
+# Switching on wires is a third of the standard cells' power. A target density of 0.70 in
+# place of 0.60 shortened the global routes by 1.6% and saved 0.04 mW at the same tree and
+# margins, with no gcell edge short of tracks (run record "Power recovery", run 3c).
+export PLACE_DENSITY = 0.70
