@@ -46,3 +46,18 @@ lp-check-constraints:
 	echo "clk period: func $$func ps, shift $$shift ps, design $$design ps"; \
 	[ -n "$$func" ] && [ "$$func" = "$$shift" ] && [ "$$func" = "$$design" ] || { echo "lp-check-constraints: FAIL"; exit 1; }; \
 	echo "lp-check-constraints: PASS"
+
+# HOLD SLACK SHIFT BY ENDPOINT CLASS
+# make lp-hold-shift: each hold endpoint's slack after the last repair (global routes) and on
+# the flow's extraction, and how far it moved, which the level's hold margins follow.
+SHIFT_DIR = $(BUILD)/hold_shift
+shift_run = SHIFT_ODB=$(CURDIR)/$(RESULTS)/$(1).odb SHIFT_SPEF=$(2) SHIFT_OUT=$(CURDIR)/$(SHIFT_DIR)/$(1).txt \
+  $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/lp/hold_shift.tcl RUN_LOG_NAME_STEM=hold_shift_$(1) > /dev/null || \
+  { tail -20 $(BACKEND_LOGS)/hold_shift_$(1).log; exit 1; }
+
+.PHONY: hold-shift
+hold-shift:
+	@mkdir -p $(SHIFT_DIR)
+	$(call shift_run,5_1_grt,)
+	$(call shift_run,6_final,$(CURDIR)/$(RESULTS)/6_final.spef)
+	python3 scripts/hold_shift.py $(SHIFT_DIR)/5_1_grt.txt $(SHIFT_DIR)/6_final.txt | tee $(SHIFT_DIR)/shift.txt

@@ -13,9 +13,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # HOLD
 # As on the grade: the scan chains are ordered along the built tree, and the scan inputs are
 # repaired apart from the other endpoints, here after global routing too. Margins are in ps.
-# From the last repair on global routes to extraction, hold slack within 40 ps of the margin
-# moved by at most -9.0 ps at macro inputs, -8.3 ps at register data pins and -6.6 ps at scan
-# inputs (run record "Power recovery", run 2). Every class takes 12 ps.
+# From the last repair on global routes to the flow's extraction (make lp-hold-shift), hold
+# slack of the endpoints within 25 ps of zero moved by at most -8.0 ps at register data pins
+# and -6.6 ps at scan inputs, and within 40 ps by at most -9.0 ps at macro inputs (run record
+# "Power recovery", run 2). Every class takes 12 ps.
 export POST_CTS_TCL = $(RPE_FLOW)/lp/cts_post.tcl
 export HOLD_SLACK_MARGIN = 12
 export SCAN_HOLD_SLACK_MARGIN = 12
