@@ -110,6 +110,7 @@ include mk/grade.mk
 include mk/ovf.mk
 include tools/ovf.mk
 include mk/lp.mk
+include mk/lp_rtl.mk
 include mk/power.mk
 include mk/reproduce.mk
 

@@ -1,11 +1,13 @@
 # POWER RECOVERY LEVEL (rpe_lp)
-# Release 1.2's function, the overflow report's patched copy with the patches in lp/ on top,
+# Release 1.2's function, the overflow report's patched copy with the RTL change of lp/ on top,
 # laid out anew at 937 ps in the change order's die and pins. Any target of this Makefile
 # runs for the level as lp-TARGET, for example lp-place or lp-final.
 LP_DIR := build/lp
 LP_SRC := $(LP_DIR)/src
-# LP_PATCHES= on the command line builds the level without the RTL change
-LP_PATCHES ?= $(wildcard lp/*.patch)
+# LP_PATCHES= on the command line builds the level without the RTL change. The trace patch of
+# the testbench (lp/trace.patch) is only applied to the trace comparison's own copy, because the
+# level's bench writes no file.
+LP_PATCHES ?= lp/rtl.patch
 LP_INPUTS = $(sort $(shell find $(addprefix $(OVF_SRC)/,$(OVF_COPY)) -type f 2>/dev/null)) $(LP_PATCHES) mk/lp.mk
 
 .PHONY: lp-src
