@@ -174,12 +174,13 @@ ci-ovf: build/ovf/flow/synth/$(TOP)_synth.v
 	signoff run signoff/$(TOP)_1g2_ovf.toml --early build/ovf/flow/synth/$(TOP)_synth.v --out build/signoff/ci_ovf_early
 
 # The power recovery level's lock, design and bench checks, its constraint files, its first-hit
-# latency, and its constraints on the synthesized netlist of its RTL; then the tests of the
-# sign-off summary and of the power analysis on planted faults.
+# latency, the trace comparison of its RTL change with its planted fault, and its constraints on
+# the synthesized netlist of its RTL; then the tests of the sign-off summary and of the power
+# analysis on planted faults. The proof of the RTL change runs with make signoff.
 .PHONY: ci-lp
 ci-lp: build/lp/src.done
 	signoff run signoff/$(TOP)_lp.toml --only lock,design,bench --out build/signoff/ci_lp
-	$(MAKE) lp-check-constraints lp-latency-sim
+	$(MAKE) lp-check-constraints lp-latency-sim lp-trace-compare lp-trace-fault
 	$(MAKE) lp-synth
 	signoff run signoff/$(TOP)_lp.toml --early build/lp/flow/synth/$(TOP)_synth.v --out build/signoff/ci_lp_early
 	$(MAKE) signoff-summary-test power-classes-test

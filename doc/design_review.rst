@@ -218,3 +218,43 @@ The plan of the overflow report (plan, Overflow report, metal-only change) was r
      - low
      - CI runs the level's lock, design and bench checks, the wrap proof, and the early check on the synthesized patched netlist. The layout and equivalence are left to ``make signoff``.
      - CI's duration: 951 s from a clean checkout at release 1.2 (run record "Release 1.2", CI)
+
+Power recovery
+--------------
+
+The plan of the power recovery level (plan, Power recovery) was reviewed against the change order's sign-off run of release 1.2 before the first layout. Each finding below names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 34 8 24 12
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - A 15% goal needs the top of every means' range.
+     - Leakage is 0.05 mW at TT and the aggregator and feature store are busy. Hold repair is worth about 0.7 to 0.9 mW, the clock tree 0.5 to 0.8 mW (about 1.1 mW of its switching charges the registers' clock pins), sizing 0.2 to 0.5 mW and RTL at most about 0.4 mW, so 2.6 mW is out of reach.
+     - high
+     - A goal of 10% (15.45 mW), and a budget for each class in the plan.
+     - The goal of the level's limits, the plan's budget (Power recovery, Budget), and the figures of each run (run record "Power recovery")
+   * - LP-2
+     - An open level leaves no ``make signoff`` that exits 0.
+     - ``make signoff`` writes every verdict other than PASS to its failure list, so an open ``rpe_lp`` after three attempts would fail the target, as the grade's SG-5 found for the released levels.
+     - high
+     - The level's target accepts SIGNOFF OPEN (all failed items on the pending list) for ``rpe_lp`` only, and the summary reports that verdict apart. The four released levels must still give SIGNOFF PASS.
+     - ``make signoff-summary-test``, which passes an open ``rpe_lp`` beside four passing levels and fails an open or failed released level, a failed level target and a missing report
+   * - LP-3
+     - A placed early check of a second level overruns CI.
+     - CI already places the frozen block and the grade. A placed early check of ``rpe_lp`` would take CI to 25 to 27 minutes.
+     - medium
+     - CI runs the level's lock, design and bench checks, its constraint and latency checks, and the early check on its synthesized netlist.
+     - CI's duration from a clean checkout (run record "Release 1.3", CI)
+   * - LP-4
+     - The instance power table alone cannot be split by class.
+     - ``power/instances.tsv`` holds each cell's power but no connectivity or activity, so clock tree levels, units, hold endpoint classes and clock gate duties cannot be told from it.
+     - medium
+     - ``make power-classes`` reads the sign-off run's activity file and the final netlist of the same layout with the table, and fails on a missing file, an unparsed line or an instance that the table and the netlist do not share.
+     - ``make power-classes-test``: hand totals on a 14-cell fixture, and five broken copies that must each fail with their own message

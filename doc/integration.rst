@@ -568,3 +568,57 @@ Every new path runs on ``ring_clk`` except the wrap of ``PROPOSALS``, which adds
      - setup +18.7 ps at SS and hold +13.7 ps at FF in the functional mode (grade: +18.7 and +12.1 ps), setup +525.8 ps in the shift mode (grade: +526.5 ps)
 
 A top that has integrated ``rpe_1g2`` keeps its floorplan and abstract, and takes the new Liberty models, netlist, GDS and SPEF.
+
+Power recovery level
+--------------------
+
+The power recovery level (sign-off level ``rpe_lp``) has release 1.2's function at 937 ps: the change order's salt and the overflow report's ``OVERFLOW_LAST`` and wrapping ``PROPOSALS``, as the interface specification gives them for the overflow report. It has release 1.0's die, keep-out, pins, pin order and bump map, so it drops into the change order's place in the SoC floorplan and takes its port budgets and constraints at 937 ps. Its cells are placed anew, and an RTL change in the aggregator gates registers that loaded data nothing read. The ports see the same pooled words in the same cycles as release 1.2's RTL in every testbench run. The figures below come from the whole sign-off of run 5 (run record "Power recovery").
+
+.. list-table:: What differs from release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Change order (1.0)
+     - Power recovery level
+   * - Standard-cell power at TT for the workload's work
+     - 17.16 mW
+     - 14.17 mW
+   * - of it clock tree, clock gates, flip-flops, hold buffers, logic
+     - 3.83, 0.09, 6.88, 1.17, 5.19 mW
+     - 2.61, 0.08, 5.82, 0.39, 5.28 mW
+   * - Power at TT, of it macros and leakage
+     - 48.4 mW, 31.2 mW, 2.62 mW
+     - 45.4 mW, 31.2 mW, 2.63 mW
+   * - Setup at SS, hold at FF
+     - +16.0 ps, +13.5 ps
+     - +64.7 ps, +5.1 ps
+   * - Mean ``clk`` insertion delay at the port registers, SS, TT, FF
+     - 263.1, 195.6, 157.2 ps
+     - 255.1, 185.5, 146.3 ps
+   * - Port register skew (sign-off bound)
+     - 10.9 ps (46.9 ps)
+     - 17.2 ps (46.9 ps)
+   * - Register skew (sign-off figure)
+     - 23.9 ps
+     - 31.9 ps
+   * - Largest clock pin slew at TT
+     - 26.7 ps
+     - 42.4 ps
+   * - Mean ``ring_clk`` insertion delay, SS
+     - 227.0 ps
+     - 215.4 ps
+   * - Static IR drop, VDD and VSS
+     - 1.88%, 1.67%
+     - 1.75%, 1.62%
+   * - SLVT share of the cells
+     - 5.5%
+     - 8.0%
+   * - Cells, synthesized and placed
+     - 40,061, 53,889
+     - 40,081, 48,475 (2,819 hold buffers)
+
+The clock tree is sized by load from 4x to 12x buffers, so its edges at the registers are slower (42.4 ps at TT against 26.7 ps) and the register skew is larger. The port budgets follow the tree's mean arrival, and the port registers stay within 17.2 ps of it. The hold slack of +5.1 ps at FF is the smallest of the levels, from the 12 ps hold margins of the level's repair (plan, Power recovery). The macros keep their views and their stated power, 31.2 mW at the workload's activity.
+
+The level has 334 spare cells, 48 more than the grade: a core-clock group of 18 flip-flops, two clock gates and 28 gates beside the refill unit's counters, for a later change that needs a snapshot of a counter (plan, Power recovery, Spare cells).
+
+``make views LEVEL=lp`` writes the level's LEF, Liberty models, SPEF, netlist, GDS and constraints (``rpe_lp_func.sdc`` and ``rpe_lp_shift.sdc``). The views time on their own extraction and give setup +55.5 ps at SS and hold +3.8 ps at FF, so a top that reads them has less hold in hand at this level than at the others.

@@ -655,6 +655,98 @@ Every new path but the wrap's runs on ``ring_clk`` at 10 ns, so setup is not at 
 
 The new wires take M1 to M7 wherever the router finds room. Eight of the nets that gain a load already have M6 segments, and narrowing the router's range to M6 for this step rerouted every net with an M7 wire (2,868 nets), so the layers kept are those above M7: V7, M8, V8 and M9, which carry no signal wire.
 
+Power recovery
+--------------
+
+The 1.067 GHz product sits twice in the SoC, so the standard-cell power of each copy is worth recovering. Level ``rpe_lp`` lays release 1.2's function (the change order and the overflow report, from the patches in ``eco/`` and ``ovf/``, with the patches in ``lp/`` on top) out anew at 937 ps in the change order's die, keep-out, pins, pin order and bump map. The goal is the standard cells' power for the workload's work at TT, (``power_mw`` - ``macro_power_mw``) x ``bench_proposal_cycles`` / 3,451, at most 15.45 mW, 10% below the change order's 17.16 mW. The macros' views charge their stated power on every clock edge, so they are left out, and their clocks are not gated.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-classes`` (``scripts/power_classes.py``) reads a sign-off run's instance power and activity with the final netlist of the same layout. On the change order's sign-off run of release 1.2 (its layout is release 1.0's) it gives:
+
+.. list-table:: Standard-cell power of the change order at TT, workload, mW
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Power
+     - What drives it
+   * - Flip-flops
+     - 9,526
+     - 6.88
+     - The clock pin, 0.6 uW a register, and data. The aggregator's 2,601 registers take 4.38 mW, 1.7 uW each, because their gates are enabled 99.97% of the workload and their data changes with every row.
+   * - Logic
+     - 34,011
+     - 5.19
+     - 3.19 mW of it is switching. The aggregator takes 3.32 mW and the feature store 1.11 mW.
+   * - Clock tree
+     - 693
+     - 3.83
+     - 569 BUFx12 and 124 BUFx24, one BUFx24 at the root of every clock gate's branch. The 519 leaf buffers take 2.85 mW, of which 0.90 mW charges the registers' clock pins, 0.37 mW the macros' and 0.43 mW the leaf wires.
+   * - Hold buffers
+     - 8,754
+     - 1.17
+     - 6,227 on scan inputs (0.49 mW) and 863 on macro inputs (0.41 mW), whose data switch with the writes.
+   * - Clock gates
+     - 133
+     - 0.09
+     -
+
+Leakage is 0.05 mW at TT, so threshold voltage saves almost nothing, and SLVT stays only where a path needs it.
+
+Budget
+~~~~~~
+
+.. list-table:: Budget of each class at ``rpe_lp``
+   :header-rows: 1
+
+   * - Class
+     - Change order
+     - Budget
+     - Means
+   * - Clock tree
+     - 3.83 mW
+     - 2.70 mW
+     - Buffers sized by load from 4x to 12x, 8x at the roots of the gates' branches, leaves aimed at a 60 ps slew at SS (the registers' clock pin energy is flat up to 80 ps)
+   * - Hold buffers
+     - 1.17 mW
+     - 0.35 mW
+     - The grade's scheme: chains ordered along the tree, scan inputs repaired apart, the kit's hold cells, margins derived from the shift between the last repair and extraction
+   * - Logic
+     - 5.19 mW
+     - 5.15 mW
+     - Synthesis at 937 ps, and power recovery after each setup repair, down to a 20 ps setup margin
+   * - Flip-flops
+     - 6.88 mW
+     - 5.90 mW
+     - The RTL change of ``lp/`` (below), with the 82 spare flip-flops on the tree (0.07 mW) added
+   * - Clock gates
+     - 0.09 mW
+     - 0.10 mW
+     - One more gate from the RTL change
+   * - Standard cells
+     - 17.16 mW
+     - 14.50 mW
+     - 0.95 mW within the goal
+
+Hold repair and the tree give about 1.6 mW together, which the review put at the top of their ranges (design review, LP-1), and the RTL change gives the rest.
+
+RTL change
+~~~~~~~~~~
+
+The aggregator's registers draw 4.38 mW, and their gates are enabled almost all the time, so we looked for registers that load data that nothing reads. Two groups do. A lane's result register (512 flip-flops) holds a sum only for the next beat of the same point, which reads it through ``s1_forward`` or ``s2_loop``, yet its gate opened for every beat that left S2, 20,700 of the 20,705 cycles of the workload's window. It is needed in 16 of them. The tag table (``has_rows``, ``complete``, ``last_point``, 192 flip-flops) ran on the free clock, and every row wrote its flags again, mostly with the values that they held. On the change order's sign-off run the two groups take 1.19 mW in their registers and about 0.43 mW in the clock buffers below them. ``lp/rtl.patch`` opens the result gate only when a beat of the same point follows, and gives the table a gate of its own that opens on reset, retirement, an end token, a last row, the first row of a point, or a row whose ``last_point`` differs from the table's. The ports see the same words in the same cycles. No other unit is changed.
+
+Timing to spend
+~~~~~~~~~~~~~~~
+
+The grade closes the same function at 833 ps with +13.5 ps of setup, so at 937 ps most paths hold about 100 ps more than they need. The power recovery gives that slack back as smaller and slower cells, down to the 20 ps setup margin that the flow keeps for extraction. The ports keep their budgets of the frozen block (534, 489 and 394 ps inside the block for the proposal, pooled and AXI ports), and the accumulate loop stays in one cycle. A slower tree moves the mean arrival at the port registers, which the port budgets follow, and the skew at those registers stays within the sign-off's 5% of the period.
+
+Spare cells
+~~~~~~~~~~~
+
+The level keeps the grade's groups (probe lanes, salt, window, ring, configuration) and adds a ``clk`` register group beside the refill unit's counters (``flow/lp/spare_groups.tcl``). The overflow report needed a 16-bit snapshot of ``PROPOSALS`` and found no core-clock flip-flop near it, so it crossed into ``ring_clk`` (review finding OV-4). The refill group holds 18 flip-flops for a 16-bit register with a parity bit and an event flag, two clock gates for load enables, 8 AO22 and 8 XOR2 for the data, and 4 each of NAND2, NOR2 and INV. The level has 334 spares, 82 of them flip-flops.
+
 Verification plan
 -----------------
 

@@ -162,7 +162,8 @@ signoff-ovf: build/eco/final.done $(POWER_LIBS)
 	@echo "make signoff-ovf: every part passed"
 
 # SIGN-OFF OF THE POWER RECOVERY LEVEL
-# Laid out anew in the change order's die and pins, and judged with the grade's scripts. Its
+# Laid out anew in the change order's die and pins, and judged with the grade's scripts and the
+# RTL change's trace comparison and proof against release 1.2's RTL, each with its planted fault. Its
 # sign-off may stay open on rows of signoff/pending, and the target then passes with the
 # verdict OPEN, which the summary reports apart.
 LP_SIGNOFF_OUT := build/signoff/$(TOP)_lp
@@ -177,6 +178,10 @@ signoff-lp: build/eco/final.done $(POWER_LIBS)
 	python3 scripts/grade_floorplan.py $(ECO_FINAL_DEF) --check grade/floorplan.def || echo floorplan-def >> $(LP_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory lp-check-constraints || echo constraints >> $(LP_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory lp-latency-sim || echo latency-sim >> $(LP_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory lp-trace-compare || echo trace-compare >> $(LP_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory lp-trace-fault || echo trace-fault >> $(LP_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory lp-rtl-proof || echo rtl-proof >> $(LP_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory lp-rtl-proof-fault || echo rtl-proof-fault >> $(LP_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory lp-check-floorplan-final || echo check-floorplan >> $(LP_SIGNOFF_FAILED)
 	python3 scripts/bump_sources.py $(LP_FINAL_DEF) --check $(BUMP_SOURCES) || echo bump-sources >> $(LP_SIGNOFF_FAILED)
 	signoff run signoff/$(TOP)_lp.toml -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(LP_SIGNOFF_FAILED)

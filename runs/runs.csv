@@ -29,3 +29,10 @@ ovf_4,2026-12-21,run 3 with detailed-route top layer M6,6_final,n/a,n/a,n/a,0,n/
 ovf_A,2026-12-21,0e7bc1a stage (run 2's configuration),6_final,13.6,0.0,7.8,0,0,7431.4,49189,overflow report final: 132 spares taken; 0 cells added removed resized or moved; 250 nets rerouted; sign-off run 1 FAIL (equiv 329 product registers undecided against a fresh synthesis; record); run 2 with synthesis like the grade's choices SIGNOFF PASS (29) with --record
 release_1.2_ovf,2026-12-21,ade8fd3,6_final,13.6,0.0,7.8,0,0,7431.4,49189,make signoff from a clean checkout: SIGNOFF PASS for rpe (28) rpe_eco (29) rpe_1g2 (29) and rpe_1g2_ovf (29); own scripts pass on each; 6483 s; overflow report layout equal to run A; earlier layouts equal to releases 1.0 and 1.1
 reproduce_1.2,2026-12-21,46a8063,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make reproduce from a clean checkout: four levels rebuilt in 760 s (826 s in all); all 8 layout hashes of releases 1.0 1.1 and 1.2 equal
+lp_1,2026-12-21,ed2e92c,6_final,26.8,0.0,11.4,0,0,n/a,n/a,power recovery attempt 1: tree from 4x 6f 8x 12x buffers with the stock 24x roots (111 BUFx24 265 BUFx6f); flow's figures; clock group 4.64 mW on the flow's extraction at TT; not signed off
+lp_2,2026-12-21,ed2e92c with 4x 5x 8x 12x buffers and 8x roots,6_final,14.8,0.0,12.1,0,0,n/a,n/a,power recovery attempt 1: sign-off power check 15.548 mW standard cells (goal 15.45); 1848 hold buffers; flow's timing figures
+lp_3a,2026-12-21,lp_2 with 12 ps hold margins,6_final,12.3,0.0,10.9,0,0,n/a,n/a,power recovery attempt 2: 15.507 mW; 1925 hold buffers; flow's timing figures
+lp_3b,2026-12-21,lp_3a with an RVT tree,6_final,13.5,0.0,10.6,0,0,n/a,n/a,power recovery attempt 2: 15.614 mW; 595 tree buffers; insertion delay 70 ps longer; dropped
+lp_3c,2026-12-21,lp_3a with placement density 0.70,6_final,24.0,0.0,9.8,0,0,n/a,n/a,power recovery attempt 2: 15.469 mW; sign-off timing checks passed (figures here); electrical failed on 2 hold cells at 323.6 and 322.6 ps slew
+lp_4,2026-12-21,ff978f1,6_final,14.9,0.0,10.4,0,0,n/a,n/a,power recovery attempt 2 committed: 15.476 mW; electrical passed; flow's timing figures
+lp_5,2026-12-21,0ba9b96,6_final,64.7,0.0,5.1,0,0,7297.4,48475,power recovery attempt 3 with the RTL change of lp/: 14.174 mW; whole sign-off 28 checks passed; design failed on the trace testbench (since moved to the comparison's own copy) and record had no rows

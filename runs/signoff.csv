@@ -75,3 +75,22 @@ rpe_eco,setup_slack_ns,0.015986
 rpe_eco,synth_cells,40061
 rpe_eco,timed_endpoints,43126
 rpe_eco,wire_length_um,544770
+rpe_lp,bench_agg_lanes,32
+rpe_lp,bench_idle_latency_cycles,2057
+rpe_lp,bench_proposal_cycles,3451
+rpe_lp,bench_steady_from_ns,116455
+rpe_lp,bench_steady_to_ns,135856
+rpe_lp,cell_area_um2,7297.39
+rpe_lp,core_area_um2,45425.9
+rpe_lp,die_area_um2,47785.1
+rpe_lp,excepted_endpoints,1396
+rpe_lp,exceptions,18
+rpe_lp,hold_slack_ns,0.005109
+rpe_lp,max_delays_ns,0.937
+rpe_lp,period_ns,0.937
+rpe_lp,power_mw,45.3995
+rpe_lp,proposal_cycles_at_32_lanes,3451
+rpe_lp,setup_slack_ns,0.064652
+rpe_lp,standard_cell_power_mw,14.1744
+rpe_lp,synth_cells,40081
+rpe_lp,wire_length_um,539469
