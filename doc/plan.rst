@@ -727,10 +727,10 @@ Budget
      - One more gate from the RTL change
    * - Standard cells
      - 17.16 mW
-     - 14.50 mW
-     - 0.95 mW within the goal
+     - 14.20 mW
+     - 1.25 mW within the goal
 
-Hold repair and the tree give about 1.6 mW together, which the review put at the top of their ranges (design review, LP-1), and the RTL change gives the rest.
+Hold repair and the tree give about 1.9 mW together, above the top of the ranges that the review put on them (design review, LP-1), and the RTL change gives the rest.
 
 RTL change
 ~~~~~~~~~~
