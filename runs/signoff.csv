@@ -93,4 +93,5 @@ rpe_lp,proposal_cycles_at_32_lanes,3451
 rpe_lp,setup_slack_ns,0.064652
 rpe_lp,standard_cell_power_mw,14.1744
 rpe_lp,synth_cells,40081
+rpe_lp,timed_endpoints,43196
 rpe_lp,wire_length_um,539469
