@@ -251,7 +251,7 @@ The plan of the power recovery level (plan, Power recovery) was reviewed against
      - CI already places the frozen block and the grade. A placed early check of ``rpe_lp`` would take CI to 25 to 27 minutes.
      - medium
      - CI runs the level's lock, design and bench checks, its constraint and latency checks, and the early check on its synthesized netlist.
-     - CI's duration from a clean checkout (run record "Release 1.3", CI)
+     - CI's duration: 1,039 s from a clean checkout of c3f2005, beside a release run (run record "Release 1.3", CI)
    * - LP-4
      - The instance power table alone cannot be split by class.
      - ``power/instances.tsv`` holds each cell's power but no connectivity or activity, so clock tree levels, units, hold endpoint classes and clock gate duties cannot be told from it.

@@ -36,3 +36,6 @@ lp_3b,2026-12-21,lp_3a with an RVT tree,6_final,13.5,0.0,10.6,0,0,n/a,n/a,power 
 lp_3c,2026-12-21,lp_3a with placement density 0.70,6_final,24.0,0.0,9.8,0,0,n/a,n/a,power recovery attempt 2: 15.469 mW; sign-off timing checks passed (figures here); electrical failed on 2 hold cells at 323.6 and 322.6 ps slew
 lp_4,2026-12-21,ff978f1,6_final,14.9,0.0,10.4,0,0,n/a,n/a,power recovery attempt 2 committed: 15.476 mW; electrical passed; flow's timing figures
 lp_5,2026-12-21,0ba9b96,6_final,64.7,0.0,5.1,0,0,7297.4,48475,power recovery attempt 3 with the RTL change of lp/: 14.174 mW; whole sign-off 28 checks passed; design failed on the trace testbench (since moved to the comparison's own copy) and record had no rows
+release_1.3_first,2026-12-21,c3f2005,6_final,64.7,0.0,5.1,0,0,7297.4,48475,make signoff from a clean checkout with the lock beside it: SIGNOFF PASS for rpe (29) rpe_eco (30) rpe_1g2 (30) rpe_1g2_ovf (30); rpe_lp FAIL on the record check alone (no timed_endpoints row); 7275 s; layouts equal to releases 1.0 1.1 1.2 and to lp_5; figures are rpe_lp's
+ci_1.3,2026-12-21,c3f2005,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run from a clean checkout with an empty HOME passed in 1039 s beside the release run
+reproduce_1.3,2026-12-21,3a71472,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make reproduce from a clean checkout: four levels rebuilt in 545 s; all 8 layout hashes of releases 1.0 1.1 and 1.2 equal
