@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 adds the power recovery level (``rpe_lp``) beside the four levels of release 1.2, which it rebuilds unchanged. Each ``make signoff`` below ran from a clean checkout in a new build folder, with an empty HOME and with the lock beside the checkout (``../shared/lock`` from the checkout's root), so the lock check is part of every level's verdict. It rebuilt the five levels, signed each off and ran the project's own scripts on each.
+Release 1.3 is commit fc310e7. It adds the power recovery level (``rpe_lp``) beside the four levels of release 1.2, which it rebuilds unchanged. Each ``make signoff`` below ran from a clean checkout in a new build folder, with an empty HOME and with the lock beside the checkout (``../shared/lock`` from the checkout's root), so the lock check is part of every level's verdict. It rebuilt the five levels, signed each off and ran the project's own scripts on each.
 
 First run, commit c3f2005
 -------------------------
@@ -60,7 +60,24 @@ Commit fc310e7 adds the missing row from a ``--record`` run of the constrained c
 Second run, commit fc310e7
 --------------------------
 
-Started after the first run; its result is not recorded yet.
+The run ended with exit 0 after 5,451 s (91 min), with no other job on the machine. Every level gave SIGNOFF PASS, the lock check passed in each, and every level target passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpe_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpe_1g2_ovf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpe_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make signoff-lp: every part passed, sign-off PASS
+   make signoff: SIGNOFF PASS for frozen eco 1g2 ovf lp
+   rc=0 5451 s
+
+   lp_aggregator_proof: proved: build/lp/src/rtl against build/ovf/src/rtl, depth 4, budget 1200 s, 70 s
+   lp-rtl-proof-fault: PASS: the planted fault was disproved
+   lp-trace-compare: PASS: 12 runs, every pooled word of build/lp/src/rtl at the cycle of build/ovf/src/rtl
+
+The final DEF and GDS of every level equal the recorded hashes: 4 of 4 for release 1.0, 2 of 2 for release 1.1, 2 of 2 for release 1.2 and 2 of 2 for the power recovery level (``runs/release_1.3.sha256``, written from the first run). Every sign-off figure of the table above came out the same in this run.
 
 CI
 --

@@ -39,3 +39,4 @@ lp_5,2026-12-21,0ba9b96,6_final,64.7,0.0,5.1,0,0,7297.4,48475,power recovery att
 release_1.3_first,2026-12-21,c3f2005,6_final,64.7,0.0,5.1,0,0,7297.4,48475,make signoff from a clean checkout with the lock beside it: SIGNOFF PASS for rpe (29) rpe_eco (30) rpe_1g2 (30) rpe_1g2_ovf (30); rpe_lp FAIL on the record check alone (no timed_endpoints row); 7275 s; layouts equal to releases 1.0 1.1 1.2 and to lp_5; figures are rpe_lp's
 ci_1.3,2026-12-21,c3f2005,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run from a clean checkout with an empty HOME passed in 1039 s beside the release run
 reproduce_1.3,2026-12-21,3a71472,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make reproduce from a clean checkout: four levels rebuilt in 545 s; all 8 layout hashes of releases 1.0 1.1 and 1.2 equal
+release_1.3,2026-12-21,fc310e7,6_final,64.7,0.0,5.1,0,0,7297.4,48475,make signoff from a clean checkout with the lock beside it: SIGNOFF PASS for rpe (29) rpe_eco (30) rpe_1g2 (30) rpe_1g2_ovf (30) and rpe_lp (30); own scripts pass on each; 5451 s; all 10 layout hashes equal; figures are rpe_lp's
