@@ -239,7 +239,7 @@ The plan of the power recovery level (plan, Power recovery) was reviewed against
      - Leakage is 0.05 mW at TT and the aggregator and feature store are busy. Hold repair is worth about 0.7 to 0.9 mW, the clock tree 0.5 to 0.8 mW (about 1.1 mW of its switching charges the registers' clock pins), sizing 0.2 to 0.5 mW and RTL at most about 0.4 mW, so 2.6 mW is out of reach.
      - high
      - A goal of 10% (15.45 mW), and a budget for each class in the plan.
-     - The goal of the level's limits, the plan's budget (Power recovery, Budget), and the figures of each run (run record "Power recovery")
+     - The goal of the level's limits, the plan's budget (Power recovery, Budget), and the figures of each run (run record "Power recovery at 937 ps"). Measured outcome: runs 4 and 5 of that record recovered 2.99 mW (17.164 to 14.174 mW), more than the 2.6 mW found out of reach. The layout gave 1.69 mW by run 4, and run 5, which adds the RTL change, 1.30 mW more, where the finding put RTL at about 0.4 mW at most.
    * - LP-2
      - An open level leaves no ``make signoff`` that exits 0.
      - ``make signoff`` writes every verdict other than PASS to its failure list, so an open ``rpe_lp`` after three attempts would fail the target, as the grade's SG-5 found for the released levels.
@@ -257,4 +257,4 @@ The plan of the power recovery level (plan, Power recovery) was reviewed against
      - ``power/instances.tsv`` holds each cell's power but no connectivity or activity, so clock tree levels, units, hold endpoint classes and clock gate duties cannot be told from it.
      - medium
      - ``make power-classes`` reads the sign-off run's activity file and the final netlist of the same layout with the table, and fails on a missing file, an unparsed line or an instance that the table and the netlist do not share.
-     - ``make power-classes-test``: hand totals on a 14-cell fixture, and five broken copies that must each fail with their own message
+     - ``make power-classes-test``: hand totals on a 14-cell fixture, five broken copies that must each fail with their own message, and a copy with one more fill cell that the hand totals must reject on the fill row

@@ -63,3 +63,14 @@ hold-shift:
 	$(call shift_run,5_1_grt,)
 	$(call shift_run,6_final,$(CURDIR)/$(RESULTS)/6_final.spef)
 	python3 scripts/hold_shift.py $(SHIFT_DIR)/5_1_grt.txt $(SHIFT_DIR)/6_final.txt | tee $(SHIFT_DIR)/shift.txt
+
+# SETUP SLACK BY UNIT
+# make setup-units SETUP_RUNS='build/signoff/lp_run3 build/signoff/rpe_lp': the worst setup
+# slack of each unit in functional mode at SS, from each sign-off run's timing table, side by side.
+SETUP_RUNS ?= build/signoff/$(TOP)_lp
+SETUP_OUT ?= build/setup_units.txt
+
+.PHONY: setup-units
+setup-units:
+	@mkdir -p $(dir $(SETUP_OUT))
+	python3 scripts/setup_units.py $(SETUP_RUNS:%=%/timing/func/SS/sta.tsv) | tee $(SETUP_OUT)

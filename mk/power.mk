@@ -23,6 +23,8 @@ power-classes:
 # FIXTURE
 # tests/power holds a netlist of 14 cells with its power table and activity. The classes of the
 # report must match the hand totals, and each broken copy must fail with the message of its fault.
+# The fill copy has one more fill cell in its power table. The analysis takes it, since such cells
+# stand only in the layout, so the hand totals must reject it on the fill row.
 POWER_FIXTURE := tests/power
 POWER_TEST_DIR := build/power/test
 POWER_TEST_TOTALS ?= $(POWER_FIXTURE)/totals.tsv
@@ -36,6 +38,7 @@ POWER_TEST_CASES := \
   "enable:no activity for the ENA pin of clock gate u_agg.u_beat_gate.u_icg" \
   "unlisted:1 netlist instances have no row in the power table, such as hold1" \
   "missing:missing input $(POWER_TEST_DIR)/missing/activity.tcl"
+POWER_FILL_MESSAGE := classes / fill, tap and decap: 5 instances, expected 4
 
 power-classes-test:
 	@rm -rf $(POWER_TEST_DIR) && mkdir -p $(POWER_TEST_DIR)
@@ -43,7 +46,7 @@ power-classes-test:
 	  { tail -3 $(POWER_TEST_DIR)/good.log; echo "power-classes-test: FAIL, the fixture fails"; exit 1; }
 	@python3 $(POWER_FIXTURE)/check_totals.py $(POWER_TEST_TOTALS) $(POWER_TEST_DIR)/good.tsv || \
 	  { echo "power-classes-test: FAIL, the fixture's classes differ from $(POWER_TEST_TOTALS)"; exit 1; }
-	@for case in truncated garbled enable unlisted missing; do \
+	@for case in truncated garbled enable unlisted missing fill; do \
 	  mkdir -p $(POWER_TEST_DIR)/$$case && \
 	  cp $(POWER_FIXTURE)/instances.tsv $(POWER_FIXTURE)/activity.tcl $(POWER_FIXTURE)/netlist.v $(POWER_TEST_DIR)/$$case/ || exit 1; \
 	done
@@ -52,7 +55,8 @@ power-classes-test:
 	sed -i '26s/ 0\./ O./' garbled/activity.tcl && \
 	sed -i '/u_icg\.ENA)/d' enable/activity.tcl && \
 	sed -i '/^hold1\t/d' unlisted/instances.tsv && \
-	rm missing/activity.tcl
+	rm missing/activity.tcl && \
+	printf 'FILLER_0_14\tFILLER_ASAP7_75t_R\t0.0\t0.0\t0.0\t0.0\n' >> fill/instances.tsv
 	@failed=0; \
 	for case in $(POWER_TEST_CASES); do \
 	  name=$${case%%:*}; message=$${case#*:}; \
@@ -64,5 +68,15 @@ power-classes-test:
 	    echo "$$name: fails without '$$message': $$(tail -1 $(POWER_TEST_DIR)/$$name.log | cut -c1-160)"; failed=1; \
 	  fi; \
 	done; \
+	if ! $(call power_case,$(POWER_TEST_DIR)/fill,$(POWER_TEST_DIR)/fill/classes) > $(POWER_TEST_DIR)/fill.log 2>&1; then \
+	  echo "fill: the analysis fails, but must pass: $$(tail -1 $(POWER_TEST_DIR)/fill.log | cut -c1-160)"; failed=1; \
+	elif python3 $(POWER_FIXTURE)/check_totals.py $(POWER_TEST_TOTALS) $(POWER_TEST_DIR)/fill/classes.tsv \
+	    > $(POWER_TEST_DIR)/fill_totals.log 2>&1; then \
+	  echo "fill: matches the hand totals, but must not"; failed=1; \
+	elif grep -qxF '$(POWER_FILL_MESSAGE)' $(POWER_TEST_DIR)/fill_totals.log; then \
+	  echo "fill: the hand totals fail: $(POWER_FILL_MESSAGE)"; \
+	else \
+	  echo "fill: the hand totals fail without '$(POWER_FILL_MESSAGE)': $$(tail -1 $(POWER_TEST_DIR)/fill_totals.log | cut -c1-160)"; failed=1; \
+	fi; \
 	[ $$failed = 0 ] || { echo "power-classes-test: FAIL"; exit 1; }
 	@echo "power-classes-test: PASS"
