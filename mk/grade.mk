@@ -62,7 +62,7 @@ skew-trace:
 # FLOORPLAN AND SCAN TARGETS ON THE FINAL LAYOUT
 .PHONY: check-floorplan-final
 check-floorplan-final: $(BUILD)/final.done
-	CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' CHECK_DEF=$(FINAL_DEF) CHECK_CONFIG=flow/config.mk \
+	CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' CHECK_DEF=$(FINAL_DEF) CHECK_CONFIG=flow/config.mk CHECK_SPARE_GROUPS=$(CHECK_SPARE_GROUPS) \
 	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan_final.log.tmp
 	@grep -q "Floorplan check: all items passed" $(BUILD)/check_floorplan_final.log.tmp
 	@mv $(BUILD)/check_floorplan_final.log.tmp $(BUILD)/check_floorplan_final.log

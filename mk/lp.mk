@@ -34,7 +34,7 @@ LP_BACKEND_FILES = $(addprefix flow/lp/,backend_config.mk power.mk cts_post.tcl 
 LP_VARS = BUILD=$(LP_BUILD) RTL_DIR=$(LP_SRC)/rtl FUNC_SDC=constraints/rpe_lp_func.sdc \
   FLOW_CONFIG=flow/lp/config.mk BACKEND_CONFIG=flow/lp/backend_config.mk \
   FLOW_EXTRA_INPUTS='$(LP_FILES)' BACKEND_EXTRA_INPUTS='$(LP_BACKEND_FILES)' \
-  BENCH_DESIGN=lp/design.json BENCH_DIR=$(LP_SRC)/tb
+  BENCH_DESIGN=lp/design.json BENCH_DIR=$(LP_SRC)/tb CHECK_SPARE_GROUPS=flow/lp/spare_groups.tcl
 
 lp-%: $(LP_DIR)/src.done $(POWER_LIBS) FORCE
 	$(MAKE) --no-print-directory $* $(LP_VARS)
