@@ -111,6 +111,7 @@ include mk/ovf.mk
 include tools/ovf.mk
 include mk/lp.mk
 include mk/lp_rtl.mk
+include mk/ar.mk
 include mk/power.mk
 include mk/reproduce.mk
 
@@ -136,7 +137,8 @@ early: $(BUILD)/place.done
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off, then the layout through placement and its checks, then the
-# change order's level, the speed grade's, the overflow report's and the power recovery level's.
+# change order's level, the speed grade's, the overflow report's, the power recovery level's and
+# the area recovery level's.
 ci:
 	python3 model/gen_cases.py --check
 	$(MAKE) macro-libs
@@ -147,6 +149,7 @@ ci:
 	$(MAKE) ci-grade
 	$(MAKE) ci-ovf
 	$(MAKE) ci-lp
+	$(MAKE) ci-ar
 
 # The change order's level: its patched copy's function checks and its constraints on the
 # synthesized netlist of the patched RTL.

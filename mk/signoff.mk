@@ -36,24 +36,24 @@ verdict_of = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["v
 
 # LEVELS
 # make signoff takes the frozen block, its change order, the speed grade, the overflow report
-# on the grade and the power recovery level in turn, and LEVEL (frozen, eco, 1g2, ovf or lp) on
-# the command line takes one. It fails unless every released level gives SIGNOFF PASS and
-# passes the project's scripts. The power recovery level passes its scripts too, and its
-# sign-off may also be SIGNOFF OPEN, where every failed item is a row of signoff/pending. That
-# verdict is reported apart.
-SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),frozen eco 1g2 ovf lp)
+# on the grade, the power recovery level and the area recovery level in turn, and LEVEL (frozen,
+# eco, 1g2, ovf, lp or ar) on the command line takes one. It fails unless every released level
+# gives SIGNOFF PASS and passes the project's scripts. The area recovery level passes its
+# scripts too, and its sign-off may also be SIGNOFF OPEN, where every failed item is a row of
+# signoff/pending. That verdict is reported apart.
+SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),frozen eco 1g2 ovf lp ar)
 SIGNOFF_SUMMARY := build/signoff/levels.txt
 
 ifneq ($(filter signoff signoff-frozen,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build/flow)
 $(error the sign-off configuration reads the layout under build/flow, not $(BUILD))
 endif
-ifneq ($(filter-out frozen eco 1g2 ovf lp,$(SIGNOFF_LEVELS)),)
-$(error LEVEL is frozen, eco, 1g2, ovf or lp, not '$(LEVEL)')
+ifneq ($(filter-out frozen eco 1g2 ovf lp ar,$(SIGNOFF_LEVELS)),)
+$(error LEVEL is frozen, eco, 1g2, ovf, lp or ar, not '$(LEVEL)')
 endif
 endif
 
-.PHONY: signoff-frozen signoff-1g2 signoff-ovf signoff-lp signoff-summary
+.PHONY: signoff-frozen signoff-1g2 signoff-ovf signoff-lp signoff-ar signoff-summary
 signoff: $(POWER_LIBS)
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) && rm -f $(SIGNOFF_SUMMARY)
 	@$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory signoff-$(level); \
@@ -61,11 +61,11 @@ signoff: $(POWER_LIBS)
 	@$(MAKE) --no-print-directory signoff-summary
 
 # The summary reads each level's target status and sign-off report, and passes only if every
-# released level gave SIGNOFF PASS and the power recovery level PASS or OPEN, each with its
+# released level gave SIGNOFF PASS and the area recovery level PASS or OPEN, each with its
 # target passed.
-level_run = $(if $(filter frozen,$(1)),$(SIGNOFF_OUT),$(if $(filter eco,$(1)),$(ECO_SIGNOFF_OUT),$(if $(filter 1g2,$(1)),$(GRADE_SIGNOFF_OUT),$(if $(filter ovf,$(1)),$(OVF_SIGNOFF_OUT),$(LP_SIGNOFF_OUT)))))
+level_run = $(if $(filter frozen,$(1)),$(SIGNOFF_OUT),$(if $(filter eco,$(1)),$(ECO_SIGNOFF_OUT),$(if $(filter 1g2,$(1)),$(GRADE_SIGNOFF_OUT),$(if $(filter ovf,$(1)),$(OVF_SIGNOFF_OUT),$(if $(filter lp,$(1)),$(LP_SIGNOFF_OUT),$(AR_SIGNOFF_OUT))))))
 signoff-summary:
-	python3 scripts/signoff_levels.py $(SIGNOFF_SUMMARY) --open-allowed lp
+	python3 scripts/signoff_levels.py $(SIGNOFF_SUMMARY) --open-allowed ar
 
 signoff-frozen: $(BUILD)/final.done $(POWER_LIBS)
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_OUT)/report.json
@@ -163,9 +163,7 @@ signoff-ovf: build/eco/final.done $(POWER_LIBS)
 
 # SIGN-OFF OF THE POWER RECOVERY LEVEL
 # Laid out anew in the change order's die and pins, and judged with the grade's scripts and the
-# RTL change's trace comparison and proof against release 1.2's RTL, each with its planted fault. Its
-# sign-off may stay open on rows of signoff/pending, and the target then passes with the
-# verdict OPEN, which the summary reports apart.
+# RTL change's trace comparison and proof against release 1.2's RTL, each with its planted fault.
 LP_SIGNOFF_OUT := build/signoff/$(TOP)_lp
 LP_SIGNOFF_FAILED := $(LP_SIGNOFF_OUT).failed
 LP_FINAL := build/lp/flow/final
@@ -186,17 +184,51 @@ signoff-lp: build/eco/final.done $(POWER_LIBS)
 	python3 scripts/bump_sources.py $(LP_FINAL_DEF) --check $(BUMP_SOURCES) || echo bump-sources >> $(LP_SIGNOFF_FAILED)
 	signoff run signoff/$(TOP)_lp.toml -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(LP_SIGNOFF_FAILED)
 	@verdict=$$($(call verdict_of,$(LP_SIGNOFF_OUT)/report.json)); echo "power recovery sign-off verdict: $$verdict"; \
-	  [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || echo "verdict $$verdict" >> $(LP_SIGNOFF_FAILED)
+	  [ "$$verdict" = PASS ] || echo "verdict $$verdict" >> $(LP_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory power-classes POWER_RUN=$(LP_SIGNOFF_OUT) POWER_NETLIST=$(LP_FINAL_NETLIST) \
 	  POWER_OUT=build/lp/power_classes || echo power-classes >> $(LP_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory lp-scan-sim SIM_NETLIST=$(LP_FINAL_NETLIST) || echo scan-sim >> $(LP_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory lp-reset-sim SIM_NETLIST=$(LP_FINAL_NETLIST) || echo reset-sim >> $(LP_SIGNOFF_FAILED)
 	@if [ -s $(LP_SIGNOFF_FAILED) ]; then echo "power recovery sign-off failed:" $$(cat $(LP_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
-	@echo "make signoff-lp: every part passed, sign-off $$($(call verdict_of,$(LP_SIGNOFF_OUT)/report.json))"
+	@echo "make signoff-lp: every part passed"
+
+# SIGN-OFF OF THE AREA RECOVERY LEVEL
+# The power recovery level's netlist, laid out anew in the outline of the floorplan study, and
+# judged with the topology's own floorplan check and the power recovery level's scripts. Its
+# netlist must be the power recovery level's, byte for byte. Its sign-off may stay open on rows
+# of signoff/pending, and the target then passes with the verdict OPEN, which the summary
+# reports apart.
+AR_SIGNOFF_OUT := build/signoff/$(TOP)_ar
+AR_SIGNOFF_FAILED := $(AR_SIGNOFF_OUT).failed
+AR_FINAL := build/ar/flow/final
+AR_FINAL_DEF := $(AR_FINAL)/$(TOP)_final.def
+AR_FINAL_NETLIST := $(AR_FINAL)/$(TOP)_final.v
+
+signoff-ar: build/eco/final.done $(POWER_LIBS)
+	@mkdir -p $(dir $(AR_SIGNOFF_FAILED)) && rm -f $(AR_SIGNOFF_FAILED) $(AR_SIGNOFF_OUT)/report.json
+	$(MAKE) --no-print-directory lp-final || echo lp-layout >> $(AR_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory ar-final || echo layout >> $(AR_SIGNOFF_FAILED)
+	cmp build/lp/flow/synth/$(TOP)_synth.v build/ar/flow/synth/$(TOP)_synth.v || echo netlist >> $(AR_SIGNOFF_FAILED)
+	python3 scripts/grade_floorplan.py $(ECO_FINAL_DEF) --check grade/floorplan.def || echo floorplan-def >> $(AR_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory lp-check-constraints || echo constraints >> $(AR_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory ar-check-floorplan-ar CHECK_STAGE=floorplan || echo check-floorplan-floorplan >> $(AR_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory ar-check-floorplan-ar CHECK_STAGE=final || echo check-floorplan >> $(AR_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory ar-check-floorplan-ar-fault || echo check-floorplan-fault >> $(AR_SIGNOFF_FAILED)
+	python3 scripts/bump_sources.py $(AR_FINAL_DEF) --check $(AR_BUMP_SOURCES) || echo bump-sources >> $(AR_SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_ar.toml -j $(SIGNOFF_JOBS) --out $(AR_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(AR_SIGNOFF_FAILED)
+	@verdict=$$($(call verdict_of,$(AR_SIGNOFF_OUT)/report.json)); echo "area recovery sign-off verdict: $$verdict"; \
+	  [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || echo "verdict $$verdict" >> $(AR_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory power-classes POWER_RUN=$(AR_SIGNOFF_OUT) POWER_NETLIST=$(AR_FINAL_NETLIST) \
+	  POWER_OUT=build/ar/power_classes || echo power-classes >> $(AR_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory ar-scan-sim SIM_NETLIST=$(AR_FINAL_NETLIST) || echo scan-sim >> $(AR_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory ar-reset-sim SIM_NETLIST=$(AR_FINAL_NETLIST) || echo reset-sim >> $(AR_SIGNOFF_FAILED)
+	@if [ -s $(AR_SIGNOFF_FAILED) ]; then echo "area recovery sign-off failed:" $$(cat $(AR_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
+	@echo "make signoff-ar: every part passed, sign-off $$($(call verdict_of,$(AR_SIGNOFF_OUT)/report.json))"
 
 # SUMMARY ON PLANTED REPORTS
-# The summary must pass an open power recovery level beside four passing released levels, and
-# fail a released level that is open or failed, a level whose target failed, and a missing report.
+# The summary must pass an open area recovery level beside five passing released levels, and
+# fail a released level that is open or failed, the power recovery level open, a level whose
+# target failed, and a missing report.
 SUMMARY_TEST := build/signoff/summary_test
 
 .PHONY: signoff-summary-test
@@ -204,17 +236,18 @@ signoff-summary-test:
 	@rm -rf $(SUMMARY_TEST) && mkdir -p $(SUMMARY_TEST)
 	@for verdict in PASS OPEN FAIL; do echo "{\"verdict\": \"$$verdict\"}" > $(SUMMARY_TEST)/$$verdict.json; done
 	@run() { name=$$1; expect=$$2; shift 2; printf '%s\n' "$$@" > $(SUMMARY_TEST)/$$name.txt; \
-	  python3 scripts/signoff_levels.py $(SUMMARY_TEST)/$$name.txt --open-allowed lp > $(SUMMARY_TEST)/$$name.log 2>&1; \
+	  python3 scripts/signoff_levels.py $(SUMMARY_TEST)/$$name.txt --open-allowed ar > $(SUMMARY_TEST)/$$name.log 2>&1; \
 	  status=$$?; if { [ $$expect = pass ] && [ $$status = 0 ]; } || { [ $$expect = fail ] && [ $$status = 1 ]; }; then \
 	    echo "signoff-summary-test: $$name: $$expect as expected"; else \
 	    echo "signoff-summary-test: FAIL: $$name gave status $$status, expected $$expect"; cat $(SUMMARY_TEST)/$$name.log; exit 1; fi; }; \
 	d=$(SUMMARY_TEST); \
-	run lp_open pass "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/OPEN.json" && \
-	run all_pass pass "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/PASS.json" && \
-	run released_open fail "frozen 0 $$d/PASS.json" "eco 0 $$d/OPEN.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/OPEN.json" && \
-	run released_failed fail "frozen 1 $$d/FAIL.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/PASS.json" && \
-	run lp_failed fail "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 1 $$d/FAIL.json" && \
-	run lp_target_failed fail "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 1 $$d/OPEN.json" && \
-	run missing_report fail "frozen 0 $$d/PASS.json" "eco 0 $$d/none.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/OPEN.json" && \
+	run ar_open pass "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/PASS.json" "ar 0 $$d/OPEN.json" && \
+	run all_pass pass "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/PASS.json" "ar 0 $$d/PASS.json" && \
+	run released_open fail "frozen 0 $$d/PASS.json" "eco 0 $$d/OPEN.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/PASS.json" "ar 0 $$d/OPEN.json" && \
+	run lp_open fail "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/OPEN.json" "ar 0 $$d/PASS.json" && \
+	run released_failed fail "frozen 1 $$d/FAIL.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/PASS.json" "ar 0 $$d/PASS.json" && \
+	run ar_failed fail "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/PASS.json" "ar 1 $$d/FAIL.json" && \
+	run ar_target_failed fail "frozen 0 $$d/PASS.json" "eco 0 $$d/PASS.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/PASS.json" "ar 1 $$d/OPEN.json" && \
+	run missing_report fail "frozen 0 $$d/PASS.json" "eco 0 $$d/none.json" "1g2 0 $$d/PASS.json" "ovf 0 $$d/PASS.json" "lp 0 $$d/PASS.json" "ar 0 $$d/OPEN.json" && \
 	run garbled fail "frozen zero $$d/PASS.json" && \
 	echo "signoff-summary-test: PASS"

@@ -1,26 +1,29 @@
 # HAND-OFF VIEWS
 # LEVEL=frozen takes the signed-off layout, LEVEL=eco the change order's, LEVEL=1g2 the
-# speed grade's, LEVEL=ovf the overflow report's on the grade and LEVEL=lp the power recovery
-# level's. The IR result comes from the last whole sign-off run of the same layout.
+# speed grade's, LEVEL=ovf the overflow report's on the grade, LEVEL=lp the power recovery
+# level's and LEVEL=ar the area recovery level's. The IR result comes from the last whole
+# sign-off run of the same layout.
 LEVEL ?= frozen
 VIEWS_FROM_frozen := build/flow/final
 VIEWS_FROM_eco := build/eco/final
 VIEWS_FROM_1g2 := build/1g2/flow/final
 VIEWS_FROM_ovf := build/ovf/final
 VIEWS_FROM_lp := build/lp/flow/final
+VIEWS_FROM_ar := build/ar/flow/final
 VIEWS_RUN_frozen := build/signoff/$(TOP)
 VIEWS_RUN_eco := build/signoff/$(TOP)_eco
 VIEWS_RUN_1g2 := build/signoff/$(TOP)_1g2
 VIEWS_RUN_ovf := build/signoff/$(TOP)_1g2_ovf
 VIEWS_RUN_lp := build/signoff/$(TOP)_lp
+VIEWS_RUN_ar := build/signoff/$(TOP)_ar
 VIEWS_FROM = $(VIEWS_FROM_$(LEVEL))
 VIEWS_RUN ?= $(VIEWS_RUN_$(LEVEL))
 # The constraint files of the level: constraints/STEM_func.sdc and STEM_shift.sdc
-VIEWS_SDC_STEM := $(if $(filter 1g2 ovf,$(LEVEL)),$(TOP)_1g2,$(if $(filter lp,$(LEVEL)),$(TOP)_lp,$(TOP)))
+VIEWS_SDC_STEM := $(if $(filter 1g2 ovf,$(LEVEL)),$(TOP)_1g2,$(if $(filter lp ar,$(LEVEL)),$(TOP)_lp,$(TOP)))
 
 ifneq ($(filter views clean-views,$(MAKECMDGOALS)),)
 ifeq ($(VIEWS_FROM),)
-$(error LEVEL is frozen, eco, 1g2, ovf or lp, not '$(LEVEL)')
+$(error LEVEL is frozen, eco, 1g2, ovf, lp or ar, not '$(LEVEL)')
 endif
 endif
 

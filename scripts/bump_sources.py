@@ -100,6 +100,8 @@ def main():
     parser.add_argument("def_file", help="routed DEF with the power grid")
     parser.add_argument("--out", type=Path, help="file to write; default standard output")
     parser.add_argument("--check", type=Path, help="committed fragment that must equal the one written now")
+    parser.add_argument("--vsrc", type=Path, help="folder for a source file of each rail for the drop analysis of the layout tool")
+    parser.add_argument("--volts", type=float, default=0.7, help="supply voltage in the source files")
     arguments = parser.parse_args()
 
     try:
@@ -113,6 +115,13 @@ def main():
         print(f"{net}: {len(straps[net])} {LAYER} straps, {sites[net]} bumps, {len(points[net])} feed points",
               file=sys.stderr)
 
+    if arguments.vsrc:
+        arguments.vsrc.mkdir(parents=True, exist_ok=True)
+        for net in NETS:
+            volts = arguments.volts if net == "VDD" else 0.0
+            width = {x: w for x, _, _, w in straps[net]}
+            lines = [f"{x:.3f}, {y:.3f}, {width[x]:.3f}, {volts:g}\n" for x, y in points[net]]
+            (arguments.vsrc / f"{net}.vsrc").write_text("".join(lines))
     if arguments.out:
         arguments.out.parent.mkdir(parents=True, exist_ok=True)
         arguments.out.write_text(text)

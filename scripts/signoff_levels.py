@@ -11,6 +11,7 @@ NAMES = {
     "1g2": "speed grade",
     "ovf": "overflow report",
     "lp": "power recovery",
+    "ar": "area recovery",
 }
 
 

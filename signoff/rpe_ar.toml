@@ -1,0 +1,115 @@
+include = ["signoff/rpe_ar.limits.toml", "signoff/rpe_ar_bumps.toml"]
+design = "lp/design.json"
+
+# The build folder of the layout; make signoff uses the default
+[vars]
+flow = "build/ar/flow"
+
+[files]
+synth = "$flow/synth/rpe_synth.v"
+def = "$flow/final/rpe_final.def"
+gds = "$flow/final/rpe_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rpe_lp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpe_lp_shift.sdc"]
+
+# PORT BUDGETS OF THE PROJECT
+# Scan ports: a budget of a third of the 937 ps period in func mode, where scan_en is held
+# at 0, and a quarter of the 10 ns period in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.312]
+output_ns = [0.0, 0.312]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "prop_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "pool_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = "ring_d*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+# MACROS
+# The Liberty copies carry the clock energy of the stated SRAM power (make macro-libs)
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/lp/src/tb/macros/fakeram_256x128.v"]
+lib = { slow = "build/lib/fakeram_256x128.lib", typical = "build/lib/fakeram_256x128.lib", fast = "build/lib/fakeram_256x128.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/lp/src/tb/macros/fakeregfile_64x64.v"]
+lib = { slow = "build/lib/fakeregfile_64x64.lib", typical = "build/lib/fakeregfile_64x64.lib", fast = "build/lib/fakeregfile_64x64.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, synchronized by two flip-flops in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.request", "u_cfg.acknowledge", "u_cfg.fetch", "u_cfg.settle_count[6]", "u_cfg.status_request", "u_cfg.status_acknowledge"]
+reason = "single-bit toggle handshake levels of the configuration and status transfers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.transfer_config", "u_cfg.transfer_restart"]
+reason = "the ring-side transfer register holds still while a request is up, and clk captures it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.snapshot"]
+reason = "the core-side status snapshot holds still while its request is up, and ring_clk captures it only on the synchronized request; OVERFLOW_LAST and its parity bit load from the ring side of the snapshot, so no new path crosses"
+
+# PIN ORDER
+# The level proposes a new outline to the SoC, so only the pins' edges and their order along
+# each edge are release 1.3's. The check reads its start as a netlist, which the floorplan file
+# of the grade cannot give, so the start is the power recovery level's final layout, whose pins
+# make signoff holds equal to that file's.
+[frozen]
+start = "build/lp/flow/final/rpe_final.def"
+keep = ["pin_order"]
