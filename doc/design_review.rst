@@ -258,3 +258,49 @@ The plan of the power recovery level (plan, Power recovery) was reviewed against
      - medium
      - ``make power-classes`` reads the sign-off run's activity file and the final netlist of the same layout with the table, and fails on a missing file, an unparsed line or an instance that the table and the netlist do not share.
      - ``make power-classes-test``: hand totals on a 14-cell fixture, five broken copies that must each fail with their own message, and a copy with one more fill cell that the hand totals must reject on the fill row
+
+Area recovery
+-------------
+
+The plan of the area recovery level (plan, Area recovery) was reviewed against release 1.0's floorplan and release 1.3's power recovery level before the floorplan study. Each finding below names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 34 8 24 12
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - 1.6:1 cannot reach 43,000 um2, and utilization rises.
+     - A 1.6:1 die of 43,000 um2 has a core at most about 159.6 um tall, against the 166.32 um that a south tier under the keep-out needs and the 168.48 um of two banks stacked in a column. The starting utilization of cells and macros rises from 54% to about 60 to 63% at 1.4:1, and more at 1.2:1.
+     - high
+     - The plan derives the reachable window of each topology and its utilization. The level's floorplan check takes its own aspect range (1.2:1 to 1.6:1), area limit and utilization ceiling (76% at the floorplan, 80% placed), written for the chosen topology.
+     - The plan (Area recovery, Why release 1.0's tier cannot shrink, and Outline), ``make ar-check-floorplan-ar`` at the floorplan and final stages, and its planted faults (``make ar-check-floorplan-ar-fault``)
+   * - AR-2
+     - Topology B's west column is crossed on M6 alone.
+     - B is at most 248.8 x 172.8 um, with no rows between column and tier. The column's channels open at neither end, and about 1,200 nets cross the column on M6: the banks' own pins and the proposal port.
+     - high
+     - Global routing of B in the study, with overflow and M6 use at the column read before any detailed routing.
+     - The study's global routes (run record "Area recovery at 937 ps", Floorplan study) and the crossing count of the routed layout over the column's east banks (``scripts/ar_crossings.py``)
+   * - AR-3
+     - A narrower die gets fewer VDD bumps.
+     - The bump rule gives 12 VDD bumps instead of 18 below about 266 um of width, and none in the east 46 um, where the accumulator banks draw most: about 2.6% of drop on the current alone.
+     - high
+     - A drop estimate for each candidate, fed at its own bump map and scaled by the power recovery level's, and the grid and outline chosen so that 3% holds. The level's bump map is committed apart (``signoff/rpe_ar_bumps.toml``).
+     - ``make ar-ir-estimate`` in the study, and the sign-off's drop check on the final layout
+   * - AR-4
+     - A pin-order check of the project's own could not run in CI and would repeat the sign-off.
+     - The order along each edge is what the sign-off's frozen table judges. A script of the project's would need the routed layout, which CI does not build.
+     - medium
+     - Pins placed in order from ``grade/floorplan.def`` by the floorplan generator, judged by the ``[frozen]`` table with ``keep = ["pin_order"]`` alone. The frozen check reads its start as a netlist, which the grade's floorplan file (pins and rows only) cannot give, so the start is the power recovery level's final layout, whose pins ``make signoff`` holds equal to that file's.
+     - The sign-off's frozen check of ``rpe_ar``
+   * - AR-5
+     - CI lacked the early check, and release 1.0's floorplan check fails every new topology.
+     - Release 1.0's check fixes the aspect at 1.6, caps utilization at 62% and requires one south tier with the keep-out over the junction.
+     - medium
+     - The level's own floorplan check, its floorplan-stage items on the floorplan database, and the early sign-off on that database in CI.
+     - ``make ci-ar``, and ``make ar-check-floorplan-ar-fault`` (a die over the area goal and a feature bank moved off the boundary under the keep-out, each seen to fail)

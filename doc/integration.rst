@@ -622,3 +622,85 @@ The clock tree is sized by load from 4x to 12x buffers, so its edges at the regi
 The level has 334 spare cells, 48 more than the grade: a core-clock group of 18 flip-flops, two clock gates and 28 gates beside the refill unit's counters, for a later change that needs a snapshot of a counter (plan, Power recovery, Spare cells).
 
 ``make views LEVEL=lp`` writes the level's LEF, Liberty models, SPEF, netlist, GDS and constraints (``rpe_lp_func.sdc`` and ``rpe_lp_shift.sdc``). The views time on their own extraction and give setup +55.5 ps at SS and hold +3.8 ps at FF, so a top that reads them has less hold in hand at this level than at the others.
+
+Area recovery level
+-------------------
+
+The area recovery level (sign-off level ``rpe_ar``) is the power recovery level's function and netlist, byte for byte, laid out anew in a smaller outline for the SoC's next floorplan. Its ports, port budgets, constraints (``rpe_lp_func.sdc`` and ``rpe_lp_shift.sdc``), testbench behaviour and registers are ``rpe_lp``'s. The figures below come from its whole sign-off in the run record "Area recovery at 937 ps" (final run).
+
+The die is 207.360 x 172.800 um (35,832 um2, 1.2:1), 25% below release 1.0's, with the origin at the south-west corner and the core 3.456 um in from the east and west edges and 2.160 um from the north and south edges. The four hash banks stand in a column along the west edge, the eight feature banks in a tier along the south edge east of it, and the eight accumulator banks in the north-east corner. The keep-out for the SoC's monitor is 24 x 24 um centred at (82.944, 103.680) um, 40% of the width and 60% of the height, with a 2 um halo. It holds no cells, rows or M1 to M4 wires.
+
+.. list-table:: Pins of the area recovery level, from its final DEF
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+     - Layer
+     - Span along the edge
+   * - ``prop_*``
+     - west
+     - 130
+     - M4
+     - y = 72.684 to 131.724 um
+   * - ``pool_*``
+     - east
+     - 259
+     - M4
+     - y = 103.884 to 140.076 um
+   * - ``axi_*`` and ``clk``
+     - north
+     - 312
+     - M5
+     - x = 54.348 to 138.828 um, ``clk`` at x = 106.956 um
+   * - ``ring_*``, ``scan_*``, ``rst_n``, ``ring_clk``
+     - south
+     - 54
+     - M5
+     - x = 3.468 to 24.972 um
+
+Each edge holds release 1.3's pins in release 1.3's order and spacing, moved along the edge as one group, so a top that connects to release 1.3 by order and bus keeps its wiring order. The proposal pins face the hash column, and their wires cross it on M6. The south pins lie under the south hash pair, and their wires cross it on M5. The supply pins are the M9 straps, and the bump map by the package's rule on this outline gives 12 VDD and 12 VSS bumps (``signoff/rpe_ar_bumps.toml``).
+
+.. list-table:: What differs from the power recovery level
+   :header-rows: 1
+
+   * - Figure
+     - Power recovery level
+     - Area recovery level
+   * - Die area
+     - 47,785 um2
+     - 35,832 um2
+   * - Setup at SS, hold at FF
+     - +64.7 ps, +5.1 ps
+     - +34.5 ps, +8.2 ps
+   * - Mean ``clk`` insertion delay at the port registers, SS, TT, FF
+     - 255.1, 185.5, 146.3 ps
+     - 289.2, 205.3, 158.1 ps
+   * - Port register skew (sign-off bound)
+     - 17.2 ps (46.9 ps)
+     - 10.3 ps (46.9 ps)
+   * - Register skew (sign-off figure)
+     - 31.9 ps
+     - 20.4 ps
+   * - Mean ``ring_clk`` insertion delay, SS
+     - 215.4 ps
+     - 406.9 ps
+   * - Static IR drop, VDD and VSS
+     - 1.75%, 1.62%
+     - 1.40%, 2.13%
+   * - Standard-cell power at TT for the workload's work
+     - 14.17 mW
+     - 13.72 mW
+   * - Power at TT, of it macros
+     - 45.4 mW, 31.2 mW
+     - 45.0 mW, 31.3 mW
+   * - SLVT share of the cells
+     - 8.0%
+     - 3.8%
+   * - Cells placed, hold buffers
+     - 48,475, 2,819
+     - 46,540, 1,770
+
+The port budgets count from the mean clock arrival at the registers, which is 34 ps later at SS than at the power recovery level, because the tree of this level bounds its skew to meet the plan's 30 ps target and delays the early branches to do so. A top that balances its clock to this level must take the later insertion delays above, and the ring clock's 407 ps at SS. The drop on VSS is the larger here, because the narrower die has fewer bumps. The spare cells are the power recovery level's 334 in the same groups, placed beside their units in the new floorplan.
+
+``make views LEVEL=ar`` writes the level's LEF, Liberty models, SPEF, netlist, GDS and constraints from its final layout and the last whole sign-off run of it.

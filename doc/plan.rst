@@ -747,6 +747,63 @@ Spare cells
 
 The level keeps the grade's groups (probe lanes, salt, window, ring, configuration) and adds a ``clk`` register group beside the refill unit's counters (``flow/lp/spare_groups.tcl``). The overflow report needed a 16-bit snapshot of ``PROPOSALS`` and found no core-clock flip-flop near it, so it crossed into ``ring_clk`` (review finding OV-4). The refill group holds 18 flip-flops for a 16-bit register with a parity bit and an event flag, two clock gates for load enables, 8 AO22 and 8 XOR2 for the data, and 4 each of NAND2, NOR2 and INV. The level has 334 spares, 82 of them flip-flops.
 
+Area recovery
+-------------
+
+The SoC's next floorplan asks each block for area. Level ``rpe_ar`` lays the power recovery level's function and netlist (release 1.3, 937 ps) out anew in the smallest outline that closes, at most 43,000 um2, 10% below release 1.0's die of 276.534 x 172.800 um (47,785 um2). The die is a rectangle from 1.2:1 to 1.6:1, the SoC's range. The keep-out follows the requirements' rule in the new outline, the pins keep their edges and release 1.3's order along each edge, and the bump map comes from the package's rule on the new outline.
+
+Why release 1.0's tier cannot shrink
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 20 macros take 18,726 um2 and the cells 6,630 um2 once the scan flip-flops are in, so the die is set by the macros and the keep-out, not by the cells.
+
+- Height. The keep-out's centre is at 60% of the die height, and with its 12 um half size and 2 um halo it must clear the tier (2.16 um margin, 84 um macros) and the tier's 2 um row halo: 0.6 H - 14 >= 88.16, so H >= 170.27 um. In whole steps of eight rows the core is 166.32 um and the die 170.64 um.
+- Width. With the junction of the hash group (78.88 um) and the feature group (157.76 um) under the keep-out's centre at 40% of the width, 0.6 W - 3.456 >= 157.76, so W >= 268.7 um. At 170.64 um that is 45,850 um2.
+- Aspect. A 1.6:1 die of 43,000 um2 is 163.9 um tall, a core of 159.6 um, less than the 166.32 um that a south tier under the keep-out needs and the 168.48 um of two banks stacked (design review, AR-1).
+
+So no single south tier with the junction under the keep-out reaches the goal, and a die of 43,000 um2 comes out between about 1.2:1 and 1.5:1.
+
+Topologies
+~~~~~~~~~~
+
+We took three topologies to global routing with the real netlist, macros, keep-out, pins and grid (``scripts/ar_floorplan.py``, which places each edge's pins as one group in release 1.3's order and spacing, moved along the edge by whole tracks to a stretch clear of macros where one fits):
+
+- A. One south tier of all six 256x128 pairs, hash banks west, flush with the core's west edge. The keep-out lies just above the tier over the third pair's channel mouth, whose nets escape on M5 to M7. The die is 170.64 um tall and 243.6 to 252.0 um wide (41,567 to 42,995 um2, 1.43:1 to 1.48:1), and the tier fills the south edge, so the south pins run over a hash bank on M5.
+- B. The hash pairs in a west column, one flush south and one flush north, and the feature pairs in a south tier east of it, whose first two pairs meet back to back under the keep-out's centre, so that no channel opens under it. The column needs 168 um, so the die is 172.8 um tall, and from 207.36 um (1.2:1) to 248.8 um wide (35,832 to 42,998 um2). The tier starts 0.4 W - 39.44 um from the west edge, less than 18 um past the column below 250.8 um of width, so no row fits between them. The column's channels open at neither end, and every net of its banks and every proposal wire crosses it on M6 (design review, AR-2).
+- C. As B, with two feature pairs in the tier and two in an east column, and the accumulator banks north between the columns. The pooled output and the east column's banks then cross that column on M6 as well.
+
+The study's table, with each candidate's overflow, wire length, slack by path class and drop estimate, is in the run record "Area recovery at 937 ps". All five builds (A at both widths, B at 207.36 and 228 um, C at 207.36 um) routed globally with every edge that exceeded its adjusted capacity still holding free tracks, and met setup after repair. C's wires were 16% longer than B's at the same die, and its edges over capacity twice as many. B at 207.36 um had 47 such edges against A's 37 at 251.96 um, and 17% less area than A.
+
+Outline
+~~~~~~~
+
+We chose B at its smallest width, the SoC's 1.2:1 bound:
+
+- The die is 207.360 x 172.800 um (35,832 um2), 25.0% below release 1.0. The core is 200.448 x 168.480 um with release 1.0's margins of 64 sites and eight rows.
+- Cells and macros take 25,356 um2, 75.1% of the core at the floorplan. The tree, repair and hold buffers bring it to about 77% routed. The floorplan check holds the floorplan to 76% and the placed and routed design to 80%, the ceiling that the routed build of the study justifies. The requirements' 54% stays with the released levels.
+- The keep-out's centre is at (82.944, 103.680) um, and the first two feature pairs meet at x = 82.944 um. With its halo the keep-out spans x from 68.9 to 96.9 um and y from 89.7 to 117.7 um, 3.5 um above the tier, and clears the channels of those pairs (60.2 to 66.2 um and 99.7 to 105.7 um).
+- The accumulator banks are four facing pairs in the north-east corner, flush with the north and east edges of the core, as before.
+
+Pins and clock entry
+~~~~~~~~~~~~~~~~~~~~
+
+Each edge keeps release 1.3's pins in order and with their spacing. The west edge is the column's, so the proposals stay at y = 72.7 to 131.7 um and cross the column on M6. The pooled output stays at y = 103.9 to 140.1 um on the east edge, below the accumulator banks. The AXI pins move west with the shorter edge to x = 54.3 to 138.8 um, clear of the north hash pair, and ``clk`` with them to x = 106.956 um (51.6% of the width). No stretch of the north edge clear of macros holds the whole group, so its east 26 um lie over the accumulator banks, which their wires cross on M5. The ring, scan and reset pins sit at x = 3.5 to 25.0 um on the south edge, under the south hash pair, and reach the logic on M5 over it.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is the power recovery level's. The bump rule (``scripts/bump_sources.py``, 50 um on each rail) gives the narrower die 12 VDD and 12 VSS bumps against 18 and 20 (design review, AR-3). An estimate on each candidate's placed database, fed at its own bump map and scaled by the same estimate of the power recovery level against that level's sign-off drop (1.75% and 1.62%), put every candidate at 2.1 to 2.4% on VDD and 1.1 to 1.6% on VSS (``make ar-ir-estimate``). The sign-off's drop check decides.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The tree is the power recovery level's, sized by load from 4x to 12x buffers with 8x roots, from the entry at x = 106.956 um on the north edge. The plan's targets at SS stay: a mean insertion delay of at most 300 ps at the port registers and at most 30 ps of register skew. On the smaller die the builder, left unbounded, put the branches behind clock gates 34.2 ps apart, so the level gives it a skew bound of 20 ps (``-max_skew``). It then meets both targets, with a later mean arrival (run record "Area recovery at 937 ps", run B4). The hold scheme is the power recovery level's, with margins from ``make ar-hold-shift`` on the first routed build: 14 ps at data and macro inputs and 12 ps at scan inputs. The last design repair after global routing keeps a 10% slew margin, because two hold cells' loads crossed the 320 ps limit only after extraction.
+
+Spare cells
+~~~~~~~~~~~
+
+The power recovery level's groups (``flow/lp/spare_groups.tcl``) are placed by the new floorplan beside their units: four probe lane groups of 22 cells, salt 30, window 44, refill 48, ring 76 and configuration 48, 334 spares in all. The level's floorplan check counts every group.
+
 Verification plan
 -----------------
 

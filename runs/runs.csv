@@ -40,3 +40,14 @@ release_1.3_first,2026-12-21,c3f2005,6_final,64.7,0.0,5.1,0,0,7297.4,48475,make 
 ci_1.3,2026-12-21,c3f2005,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run from a clean checkout with an empty HOME passed in 1039 s beside the release run
 reproduce_1.3,2026-12-21,3a71472,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make reproduce from a clean checkout: four levels rebuilt in 545 s; all 8 layout hashes of releases 1.0 1.1 and 1.2 equal
 release_1.3,2026-12-21,fc310e7,6_final,64.7,0.0,5.1,0,0,7297.4,48475,make signoff from a clean checkout with the lock beside it: SIGNOFF PASS for rpe (29) rpe_eco (30) rpe_1g2 (30) rpe_1g2_ovf (30) and rpe_lp (30); own scripts pass on each; 5451 s; all 10 layout hashes equal; figures are rpe_lp's
+ar_A1,2026-12-22,working tree before ac5d38f; topology A 251.964 um,5_1_grt,10.6,0.0,12.4,0,n/a,n/a,n/a,area recovery study: one south tier; 42995 um2 1.48:1; 62.2% start utilization; 37 gcell edges over derated capacity all with free tracks; 589.7 mm of global routes
+ar_A2,2026-12-22,working tree before ac5d38f; topology A 243.594 um,5_1_grt,18.0,0.0,12.5,0,n/a,n/a,n/a,area recovery study: one south tier at its least width; 41567 um2 1.43:1; 64.4%; 6 edges over derated capacity; 587.3 mm
+ar_B1_study,2026-12-22,working tree before ac5d38f; topology B 207.36 um,5_1_grt,14.5,0.0,12.1,0,n/a,n/a,n/a,area recovery study: hash column west and feature tier south; 35832 um2 1.20:1; 75.1%; 47 edges over derated capacity; 600.4 mm
+ar_B2,2026-12-22,working tree before ac5d38f; topology B 227.988 um,5_1_grt,11.7,0.0,12.8,0,n/a,n/a,n/a,area recovery study: B wider; 39396 um2 1.32:1; 68.1%; 44 edges over derated capacity; 607.9 mm
+ar_C1,2026-12-22,working tree before ac5d38f; topology C 207.36 um,5_1_grt,9.9,0.0,12.2,0,n/a,n/a,n/a,area recovery study: hash column west feature tier and east column; 35832 um2; 75.1%; 90 edges over derated capacity; 696.0 mm
+ar_B1,2026-12-22,working tree before ac5d38f without slew margin and with 12 ps hold margins,6_final,21.6,0.0,11.5,0,0,n/a,46572,area recovery run B1: sign-off failed electrical (two hold cell loads at 324.4 and 322.5 ps slew) frozen (start without cells) and record (no rows); 27 checks passed; 13.693 mW; IR 1.45% 2.17%; register skew 34.3 ps
+ar_B3,2026-12-22,working tree before ac5d38f without the tree's skew bound,6_final,23.8,0.0,11.3,0,0,7193.1,46510,area recovery run B3: slew margin and 14 ps hold margins; SIGNOFF PASS 29 checks with --record; 13.708 mW; IR 1.45% 2.16%; register skew 34.2 ps over the plan's 30 ps
+ar_B4,2026-12-22,ac5d38f,6_final,34.5,0.0,8.2,0,0,n/a,n/a,area recovery run B4: the tree's skew bounded to 20 ps; timing and clock checks of the sign-off passed; register skew 20.4 ps; mean clk arrival at the port registers 289.2 ps at SS
+ar_final,2026-12-22,ac5d38f,6_final,34.5,0.0,8.2,0,0,7191.6,46540,area recovery final run in build/ar/flow (DEF equal to B4): SIGNOFF PASS 29 checks with --record; 35832 um2; 13.724 mW; IR 1.40% 2.13%; SLVT 3.8%; 1770 hold buffers
+ci_ar,2026-12-22,ac5d38f,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run from a clean checkout with an empty HOME passed in 888 s with the area recovery level's checks
+reproduce_1.4,2026-12-22,ac5d38f,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make reproduce from a clean checkout: five levels rebuilt in 725 s; all 10 layout hashes of releases 1.0 to 1.3 equal

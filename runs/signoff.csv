@@ -56,6 +56,26 @@ rpe_1g2_ovf,setup_slack_ns,0.01357
 rpe_1g2_ovf,synth_cells,41143
 rpe_1g2_ovf,timed_endpoints,43194
 rpe_1g2_ovf,wire_length_um,546331
+rpe_ar,bench_agg_lanes,32
+rpe_ar,bench_idle_latency_cycles,2057
+rpe_ar,bench_proposal_cycles,3451
+rpe_ar,bench_steady_from_ns,116455
+rpe_ar,bench_steady_to_ns,135856
+rpe_ar,cell_area_um2,7191.61
+rpe_ar,core_area_um2,13091.7
+rpe_ar,die_area_um2,35831.8
+rpe_ar,excepted_endpoints,1396
+rpe_ar,exceptions,18
+rpe_ar,hold_slack_ns,0.008209
+rpe_ar,max_delays_ns,0.937
+rpe_ar,period_ns,0.937
+rpe_ar,power_mw,44.9801
+rpe_ar,proposal_cycles_at_32_lanes,3451
+rpe_ar,setup_slack_ns,0.034473
+rpe_ar,standard_cell_power_mw,13.7245
+rpe_ar,synth_cells,40081
+rpe_ar,timed_endpoints,43196
+rpe_ar,wire_length_um,505486
 rpe_eco,bench_agg_lanes,32
 rpe_eco,bench_idle_latency_cycles,2057
 rpe_eco,bench_proposal_cycles,3451
