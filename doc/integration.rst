@@ -703,4 +703,4 @@ Each edge holds release 1.3's pins in release 1.3's order and spacing, moved alo
 
 The port budgets count from the mean clock arrival at the registers, which is 34 ps later at SS than at the power recovery level, because the tree of this level bounds its skew to meet the plan's 30 ps target and delays the early branches to do so. A top that balances its clock to this level must take the later insertion delays above, and the ring clock's 407 ps at SS. The drop on VSS is the larger here, because the narrower die has fewer bumps. The spare cells are the power recovery level's 334 in the same groups, placed beside their units in the new floorplan.
 
-``make views LEVEL=ar`` writes the level's LEF, Liberty models, SPEF, netlist, GDS and constraints from its final layout and the last whole sign-off run of it.
+``make views LEVEL=ar`` writes the level's LEF, Liberty models, SPEF, netlist, GDS and constraints (``rpe_lp_func.sdc`` and ``rpe_lp_shift.sdc``) from its final layout and the last whole sign-off run of it. Built from the final run (``VIEWS_RUN=build/signoff/rpe_ar_record``), the views passed their LEF and Liberty checks and time on their own extraction at setup +27.2 ps at SS and hold +6.3 ps at FF.
