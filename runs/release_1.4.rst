@@ -81,4 +81,4 @@ The standard-cell power column takes the released levels' figures from their ear
 CI and reproduction
 -------------------
 
-``.ci/run`` from a clean checkout of ac5d38f with an empty HOME passed in 888 s, with the area recovery level's lock check, floorplan, floorplan-stage check and planted faults, and early sign-off on its floorplan database. ``make reproduce`` from a clean checkout of ac5d38f rebuilt the five levels released up to 1.3 in 725 s, with all ten hashes equal. It does not rebuild the area recovery level, whose hashes this run compared.
+``.ci/run`` from a clean checkout of ac5d38f with an empty HOME passed in 888 s, with the area recovery level's lock check, floorplan, floorplan-stage check and planted faults, and early sign-off on its floorplan database. After the release, a clean checkout of 0d1b7d5 passed CI in 881 s. ``make reproduce`` from a clean checkout of ac5d38f rebuilt the five levels released up to 1.3 in 725 s, with all ten hashes equal. It does not rebuild the area recovery level, whose hashes this run compared.

@@ -52,3 +52,4 @@ ar_final,2026-12-22,ac5d38f,6_final,34.5,0.0,8.2,0,0,7191.6,46540,area recovery 
 ci_ar,2026-12-22,ac5d38f,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run from a clean checkout with an empty HOME passed in 888 s with the area recovery level's checks
 reproduce_1.4,2026-12-22,ac5d38f,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make reproduce from a clean checkout: five levels rebuilt in 725 s; all 10 layout hashes of releases 1.0 to 1.3 equal
 release_1.4,2026-12-22,92100a1,6_final,34.5,0.0,8.2,0,0,7191.6,46540,make signoff from a clean checkout with the lock beside it: SIGNOFF PASS for rpe (29) rpe_eco (30) rpe_1g2 (30) rpe_1g2_ovf (30) rpe_lp (30) and rpe_ar (30); own scripts pass on each; 7261 s; all 12 layout hashes equal; figures are rpe_ar's
+ci_1.4,2026-12-22,0d1b7d5,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run from a clean checkout with an empty HOME passed in 881 s after release 1.4
