@@ -102,6 +102,55 @@ sim-faults:
 	$(call fault_case,prop_ready_reset_dropped,reset-sim,RTL_DIR=$(FAULT_DIR)/rtl RESET_LAST_AS_DATA=1,core reset edge [0-9]*: prop_ready [1x])
 	@echo "sim-faults: PASS: every planted fault was caught"
 
+# STATUS TRANSFER ACROSS RESETS
+# tb/rpe_status_tb.sv on the RTL of RTL_DIR at a core period of STATUS_CLK_PS: the traffic and
+# power-up cases at four seeds and the reset pulse case at eight, each seed drawing the clocks'
+# phase. Every run must pass; the figures are the extremes over the runs.
+STATUS_CLK_PS ?= 937
+STATUS_RUNS := traffic:1 traffic:2 traffic:3 traffic:4 power:1 power:2 power:3 power:4 \
+  pulses:1 pulses:2 pulses:3 pulses:4 pulses:5 pulses:6 pulses:7 pulses:8
+
+.PHONY: status-sim status-sim-fault
+status-sim:
+	@mkdir -p $(SIM_DIR)/status
+	@start=$$(date +%s); failed=; \
+	for run in $(STATUS_RUNS); do \
+	  name=$${run%:*}; seed=$${run#*:}; log=$(SIM_DIR)/status/$${name}_$$seed.log; \
+	  $(run_sim) --top rpe_status_tb $(RTL_FILES) $(MACRO_MODELS) tb/rpe_status_tb.sv --seed $$seed \
+	    +case=$$name +seed=$$seed +clk_ps=$(STATUS_CLK_PS) > $$log 2>&1; \
+	  status=$$?; $(call sim_result,$$log,STATUS PASSED); \
+	  [ -z "$$result" ] || failed="$$failed $$result;"; \
+	done; \
+	[ -z "$$failed" ] || { echo "status-sim: FAIL:$$failed"; exit 1; }; \
+	python3 -c 'import re, sys; \
+	  runs = [open(f).read() for f in sys.argv[1:]]; \
+	  spans = [tuple(map(float, m)) for r in runs for m in re.findall(r"reaches the ring.s copy ([0-9.]+) to ([0-9.]+) ns", r)]; \
+	  captures = sum(int(m) for r in runs for m in re.findall(r"(\d+) ring captures", r)); \
+	  assert len(spans) == len(runs), "a run printed no figures"; \
+	  print(f"{len(runs)} runs, {captures} captures, each with the snapshot still since the ring_clk edge before; " \
+	        f"a status change reaches the ring {min(a for a, b in spans):.3f} to {max(b for a, b in spans):.3f} ns later")' \
+	  $(foreach run,$(STATUS_RUNS),$(SIM_DIR)/status/$(subst :,_,$(run)).log) > $(SIM_DIR)/status/summary.txt \
+	  || { echo "status-sim: FAIL: figures, $(SIM_DIR)/status"; exit 1; }; \
+	echo "status-sim: PASS: $(RTL_DIR) at $(STATUS_CLK_PS) ps: $$(cat $(SIM_DIR)/status/summary.txt)" \
+	  "($$(( $$(date +%s) - start )) s)"
+
+# The planted fault loads the snapshot on every cycle of the ring's request, also while the ring
+# captures it; the reset pulse case must fail on it.
+STATUS_FAULT_DIR = $(SIM_DIR)/status_fault
+status-sim-fault:
+	@rm -rf $(STATUS_FAULT_DIR) && mkdir -p $(STATUS_FAULT_DIR)/rtl
+	@cp $(RTL_FILES) $(STATUS_FAULT_DIR)/rtl/
+	@python3 scripts/inject_fault.py $(RTL_DIR)/rpe_cfg_sync.sv $(STATUS_FAULT_DIR)/rtl/rpe_cfg_sync.sv replace-text \
+	  "assign snapshot_load = status_take_synced & !status_held;" "assign snapshot_load = status_take_synced;"
+	@log=$(STATUS_FAULT_DIR)/pulses.log; \
+	$(run_sim) --top rpe_status_tb $(addprefix $(STATUS_FAULT_DIR)/rtl/,$(notdir $(RTL_FILES))) $(MACRO_MODELS) \
+	  tb/rpe_status_tb.sv --seed 1 +case=pulses +seed=1 +clk_ps=$(STATUS_CLK_PS) > $$log 2>&1; status=$$?; \
+	if [ $$status = 1 ] && grep -q 'snapshot loaded .* before a ring capture edge' $$log; then \
+	  echo "status-sim-fault: PASS: the planted fault was caught: $$(grep -m1 '^FAIL' $$log)"; \
+	else \
+	  echo "status-sim-fault: FAIL: the planted fault was not caught (exit $$status), $$log"; exit 1; \
+	fi
+
 # FIRST-BUCKET HIT LATENCY
 # The bench is built with PROBE_LATENCY, which reads signals inside the design, so this runs
 # on the RTL only. Every run of the design description must pass and print its figures.
