@@ -143,7 +143,7 @@ ci:
 	python3 model/gen_cases.py --check
 	$(MAKE) macro-libs
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) latency-sim
+	$(MAKE) latency-sim status-sim status-sim-fault
 	$(MAKE) place check-floorplan equivalence early
 	$(MAKE) ci-eco
 	$(MAKE) ci-grade
@@ -164,6 +164,7 @@ ci-eco: build/eco/flow/synth/$(TOP)_synth.v
 ci-grade: build/eco/src.done
 	signoff run signoff/$(TOP)_1g2.toml --only lock,design,bench --out build/signoff/ci_1g2
 	$(MAKE) grade-check-constraints grade-latency-sim
+	$(MAKE) grade-status-sim STATUS_CLK_PS=833
 	$(MAKE) grade-place grade-check-floorplan
 	signoff run signoff/$(TOP)_1g2.toml --early build/1g2/flow/def/3_5_place_dp.def --out build/signoff/ci_1g2_early
 
@@ -174,6 +175,7 @@ ci-grade: build/eco/src.done
 ci-ovf: build/ovf/flow/synth/$(TOP)_synth.v
 	signoff run signoff/$(TOP)_1g2_ovf.toml --only lock,design,bench --out build/signoff/ci_ovf
 	$(MAKE) ovf-wrap-test
+	$(MAKE) status-sim $(OVF_BENCH_VARS) STATUS_CLK_PS=833
 	signoff run signoff/$(TOP)_1g2_ovf.toml --early build/ovf/flow/synth/$(TOP)_synth.v --out build/signoff/ci_ovf_early
 
 # The power recovery level's lock, design and bench checks, its constraint files, its first-hit
@@ -183,7 +185,7 @@ ci-ovf: build/ovf/flow/synth/$(TOP)_synth.v
 .PHONY: ci-lp
 ci-lp: build/lp/src.done
 	signoff run signoff/$(TOP)_lp.toml --only lock,design,bench --out build/signoff/ci_lp
-	$(MAKE) lp-check-constraints lp-latency-sim lp-trace-compare lp-trace-fault
+	$(MAKE) lp-check-constraints lp-latency-sim lp-status-sim lp-trace-compare lp-trace-fault
 	$(MAKE) lp-synth
 	signoff run signoff/$(TOP)_lp.toml --early build/lp/flow/synth/$(TOP)_synth.v --out build/signoff/ci_lp_early
 	$(MAKE) signoff-summary-test power-classes-test

@@ -30,10 +30,6 @@ module rpe_cfg_sync
   logic fetch_synced;
   logic settled;                        // core: past the first 64 cycles after its reset
   logic settled_synced;
-  logic status_request;                 // core: status snapshot loaded
-  logic status_request_synced;
-  logic status_acknowledge;             // ring: snapshot taken
-  logic status_acknowledge_synced;
 
   rpe_sync u_request_sync (
     .clk (clk),
@@ -57,18 +53,6 @@ module rpe_cfg_sync
     .clk (ring_clk),
     .d   (settled),
     .q   (settled_synced)
-  );
-
-  rpe_sync u_status_request_sync (
-    .clk (ring_clk),
-    .d   (status_request),
-    .q   (status_request_synced)
-  );
-
-  rpe_sync u_status_acknowledge_sync (
-    .clk (clk),
-    .d   (status_acknowledge),
-    .q   (status_acknowledge_synced)
   );
 
   // RING SIDE: TRANSFER REGISTER
@@ -196,14 +180,47 @@ module rpe_cfg_sync
   end
 
   // STATUS SNAPSHOT
-  // The core loads a snapshot whenever the previous one has been taken and acknowledged
+  // A four-phase handshake that the ring side leads. The ring raises status_take to ask for a
+  // snapshot. The core loads one on the clk cycle in which take reaches it while status_held
+  // is low, and raises held on the same edge. The ring captures the snapshot once held
+  // reaches it, and lowers take on the same edge; the core then lowers held, and the ring
+  // asks again once held has come back low. Between its load and the fall of take the
+  // snapshot holds still, and the ring captures only while take is up and the synchronized
+  // held is up, that is after the load, so it never captures a snapshot that can change.
+  // The core side keeps no state of the handshake but held and its synchronizer, and rst_n
+  // touches neither, so a core reset cannot cut a transfer. While rst_n is held the counters
+  // and core_ready are at their reset values, and so is every snapshot that the core loads.
+  // The ring reset lowers take. It lasts at least four ring_clk cycles, in which held falls
+  // and its low level reaches the ring, so the ring asks again only for a fresh snapshot.
+  // While the ring reset meets a core that is in reset or has not yet settled after it, the
+  // ring's copy takes the reset values, which are then also the core's; this gives the copy a
+  // defined start at power-up. A ring reset alone leaves the copy as it is, so that the
+  // overflow report sees no change in it.
   status_t snapshot;
+  logic    status_take;                 // ring: asks for a snapshot
+  logic    status_take_synced;
+  logic    status_held;                 // core: snapshot loaded and held
+  logic    status_held_synced;
   logic    snapshot_load;
   logic    snapshot_clk;
   logic    capture;
+  logic    status_clear;                // ring: ring reset before the core has settled
   logic    capture_clk;
 
-  assign snapshot_load = rst_n & !status_request & !status_acknowledge_synced;
+  rpe_sync u_status_take_sync (
+    .clk (clk),
+    .d   (status_take),
+    .q   (status_take_synced)
+  );
+
+  rpe_sync u_status_held_sync (
+    .clk (ring_clk),
+    .d   (status_held),
+    .q   (status_held_synced)
+  );
+
+  // CORE SIDE: LOADING THE SNAPSHOT
+  assign snapshot_load = status_take_synced & !status_held;
 
   rpe_clock_gate u_snapshot_gate (
     .clk         (clk),
@@ -217,33 +234,34 @@ module rpe_cfg_sync
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_request <= 1'b0;
-    end else if (snapshot_load) begin
-      status_request <= 1'b1;
-    end else if (status_acknowledge_synced) begin
-      status_request <= 1'b0;
-    end
+    status_held <= status_take_synced;
   end
 
-  assign capture = status_request_synced & !status_acknowledge;
+  // RING SIDE: CAPTURING THE SNAPSHOT
+  assign capture = status_take & status_held_synced;
+  assign status_clear = !ring_rst_n & !settled_synced;
 
   rpe_clock_gate u_capture_gate (
     .clk         (ring_clk),
-    .enable      (capture),
+    .enable      (capture | status_clear),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    ring_status <= snapshot;
+    if (status_clear) begin
+      ring_status <= '0;
+    end else begin
+      ring_status <= snapshot;
+    end
   end
 
+  // take rises while held is low and falls with the capture, when held has come up
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      status_acknowledge <= 1'b0;
+      status_take <= 1'b0;
     end else begin
-      status_acknowledge <= status_request_synced;
+      status_take <= !status_held_synced;
     end
   end
 

@@ -82,9 +82,18 @@ def drop_line(source, needle):
     return "".join(lines)
 
 
+def replace_text(source, needle, replacement):
+    text = source.read_text()
+    count = text.count(needle)
+    if count != 1:
+        raise ChainError(f"'{needle}' is {count} times in {source}, not once")
+    print(f"inject_fault: in {source}, '{needle}' became '{replacement}'")
+    return text.replace(needle, replacement)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("source", type=Path, help="netlist, or RTL file for drop-line")
+    parser.add_argument("source", type=Path, help="netlist, or RTL file for drop-line and replace-text")
     parser.add_argument("output", type=Path)
     parser.add_argument("--cells", type=Path, help="the kit's Verilog cell models")
     parser.add_argument("--macro", type=Path, action="append", default=[], help="model of a macro")
@@ -99,11 +108,16 @@ def main():
     held.add_argument("port")
     dropped = faults.add_parser("drop-line", help="drop the one line that holds TEXT")
     dropped.add_argument("text")
+    replaced = faults.add_parser("replace-text", help="replace the one place that holds TEXT by NEW")
+    replaced.add_argument("text")
+    replaced.add_argument("new")
     args = parser.parse_args()
 
     try:
         if args.fault == "drop-line":
             result = drop_line(args.source, args.text)
+        elif args.fault == "replace-text":
+            result = replace_text(args.source, args.text, args.new)
         else:
             if args.cells is None:
                 sys.exit("inject_fault: --cells is needed for a netlist")

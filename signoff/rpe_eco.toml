@@ -95,9 +95,23 @@ modes = ["func"]
 reason = "asynchronous reset inputs, synchronized by two flip-flops in their own domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage_one"]
+modes = ["shift"]
+reason = "the core reset in shift mode, where scan_en is timed rather than held, so that in capture cycles it reaches the first flip-flop of its synchronizer as in the functional mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage_one"]
+modes = ["shift"]
+reason = "the ring reset in shift mode, where scan_en is timed rather than held, so that in capture cycles it reaches the first flip-flop of its synchronizer as in the functional mode"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.request", "u_cfg.acknowledge", "u_cfg.fetch", "u_cfg.settle_count[6]", "u_cfg.status_request", "u_cfg.status_acknowledge"]
-reason = "single-bit toggle handshake levels of the configuration and status transfers, each into a two-flop synchronizer"
+from = ["u_cfg.request", "u_cfg.acknowledge", "u_cfg.fetch", "u_cfg.settle_count[6]", "u_cfg.status_take", "u_cfg.status_held"]
+reason = "single-bit levels of the configuration transfer's toggle handshake and of the status transfer's four-phase handshake, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -107,7 +121,7 @@ reason = "the ring-side transfer register holds still while a request is up, and
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.snapshot"]
-reason = "the core-side status snapshot holds still while its request is up, and ring_clk captures it only on the synchronized request"
+reason = "the core-side status snapshot loads only on the clk cycle in which the ring's synchronized request meets a low held level, and then holds still until the request falls, which happens only with the capture; ring_clk captures it only while its request is up and the core's held level has come back through its synchronizer"
 
 # FROZEN LAYOUT
 # The change order starts from the frozen block's final layout. Pins, their order, the outline
