@@ -340,7 +340,7 @@ proc rpe_trace_chain {block index} {
     if {[string match SDFH* $master]} {
       lappend flops $inst
       set net [[$inst findITerm SI] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       utl::error FLW 22 "Scan chain $index passes [$inst getName] ($master)."

@@ -95,21 +95,70 @@ def hooks(design):
 # PROPOSALS WRAP
 # Synthesis used the saturation: the enable carries "not all ones", and bit 15 only sets
 # (rst & carry & enable | rst & q15). The enable's all-ones term goes to a constant 1, the
-# AO32's hold term to 0, and bit 15 becomes t ^ (rst & q15).
+# AO32's hold term to 0, and bit 15 becomes t ^ (rst & q15). The enable is an OA21 whose B
+# input is the all-ones term, or an AO21 whose all-ones term is the A input whose cone reads
+# bit 15 within four cells.
+# The layout may have put buffers or pairs of inverters in front of the AO32.
+def through_buffers(design, net):
+    """The net behind buffers and pairs of inverters, and the cell that drives it."""
+    inversions = 0
+    while True:
+        cell = design.driver.get(net, ("<port>",))[0]
+        if cell == "<port>":
+            break
+        master = design.instances[cell][0]
+        if re.match(r"^(BUF|HB)", master):
+            net = design.instances[cell][1]["A"]
+        elif re.match(r"^(INV|CKINV)", master):
+            net = design.instances[cell][1]["A"]
+            inversions += 1
+        else:
+            break
+    if inversions % 2:
+        return None, None
+    return net, design.driver.get(net, ("<port>",))[0]
+
+
+def reads_net(design, net, target, depth=4):
+    """Whether the logic cone behind net reads target within depth cells, flip-flops ending it."""
+    if net == target:
+        return True
+    cell = design.driver.get(net, ("<port>",))[0]
+    if depth == 0 or cell == "<port>":
+        return False
+    master, pins = design.instances[cell]
+    if master.startswith(("SDF", "DFF")):
+        return False
+    return any(reads_net(design, value, target, depth - 1) for pin, value in pins.items()
+               if design.pin_direction(master, pin) != "output")
+
+
 def wrap_hooks(design):
     top = register(design, "u_refill.proposals[15]")
     top_d = design.instances[top][1]["D"]
+    top_qn = output_net(design, top)
     cell, pin = design.driver[top_d]
     master, pins = design.instances[cell]
     if not master.startswith("AO32"):
         raise PatchError(f"bit 15 of PROPOSALS is driven by {master}, not AO32")
-    enables = [pins[p] for p in ("A1", "A2", "A3") if design.driver.get(pins[p], ("<port>",))[0] != "<port>"
-               and design.instances[design.driver[pins[p]][0]][0].startswith("OA21")]
+    enables = []
+    for p in ("A1", "A2", "A3"):
+        net, driver = through_buffers(design, pins[p])
+        if driver not in (None, "<port>") and design.instances[driver][0].startswith(("OA21", "AO21")):
+            enables.append(driver)
     if len(enables) != 1:
-        raise PatchError(f"bit 15 of PROPOSALS: {len(enables)} OA21 enables")
-    enable_cell = design.driver[enables[0]][0]
+        raise PatchError(f"bit 15 of PROPOSALS: {len(enables)} OA21 or AO21 enables")
+    enable_cell = enables[0]
+    enable_master, enable_pins = design.instances[enable_cell]
+    if enable_master.startswith("OA21"):
+        all_ones = "B"
+    else:
+        terms = [p for p in ("A1", "A2") if reads_net(design, enable_pins[p], top_qn)]
+        if len(terms) != 1:
+            raise PatchError(f"bit 15 of PROPOSALS: {len(terms)} inputs of {enable_cell} read bit 15")
+        all_ones = terms[0]
     return {"top": top, "top_d": top_d, "and_or": cell, "rst": pins["B1"], "q15": pins["B2"],
-            "enable": enable_cell, "enable_b": design.instances[enable_cell][1]["B"]}
+            "enable": enable_cell, "all_ones_pin": all_ones}
 
 
 # CIRCUIT
@@ -300,7 +349,7 @@ def build_edits(design, gates, choice, spares, nets, data, wrap):
         rewired.append((register_name, "D", f"ovf_read{index}"))
     rewired.append((wrap["top"], "D", "ovf_count15"))
     rewired.append((wrap["and_or"], "B1", low))
-    rewired.append((wrap["enable"], "B", "ovf_high"))
+    rewired.append((wrap["enable"], wrap["all_ones_pin"], "ovf_high"))
     return new_nets, rewired
 
 
