@@ -196,7 +196,7 @@ The plan of the overflow report (plan, Overflow report, metal-only change) was r
      - ``make ovf-wrap-test`` (a Yosys SAT proof on the refill unit, which fails on the saturating RTL), and the sign-off's equiv check of the edited netlist
    * - OV-2
      - ``OVERFLOWS`` and ``OVERFLOW_LAST`` come from different snapshots.
-     - The ring carries one register per frame, and the core loads a new status snapshot as soon as the ring has taken the last one. An overflow that reaches the ring between the two reads gives the old count with the new number (0 and 1), a pair that never existed, and the host misses or misnames the proposal.
+     - The ring carries one register per frame, and the ring asks for a new status snapshot as soon as it has taken the last one. An overflow that reaches the ring between the two reads gives the old count with the new number (0 and 1), a pair that never existed, and the host misses or misnames the proposal.
      - high
      - The reading rule of the interface specification (Overflow report): ``OVERFLOWS``, ``OVERFLOW_LAST``, ``OVERFLOWS`` again, and the pair accepted only when both counts agree.
      - ``overlap``, whose ``report_send`` and ``report`` commands land an overflow between the reads. The log shows "report: rejected OVERFLOWS 0, OVERFLOW_LAST 1, OVERFLOWS 1" and then "report: accepted OVERFLOWS 1, OVERFLOW_LAST 1 after 2 attempts".

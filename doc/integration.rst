@@ -80,7 +80,7 @@ Clocks
      - 10 ns
      - register ring, asynchronous to ``clk``
 
-The block has no generated or divided clocks and drives no clock out. In the shift mode both clocks run at 10 ns. ``ring_clk`` must be running whenever the core leaves reset, because the core fetches its configuration from the ring side before it raises ``prop_ready``.
+The block has no generated or divided clocks and drives no clock out. In the shift mode both clocks run at 10 ns. ``ring_clk`` must run at 10 ns whenever ``rst_n`` is high: the core fetches its configuration from the ring side before it raises ``prop_ready``, and the counters, ``STATUS`` and the overflow report's pairing rely on the ring's status snapshots running.
 
 The port budgets count from the mean clock arrival at the block's registers, so the top must see the clock pins as sinks with the insertion delays below. Each port register lies close to that mean.
 
@@ -149,7 +149,8 @@ Resets
 - ``rst_n`` must be asserted together with the reset of the NoC port that serves the block's AXI master, because read data already in flight cannot be matched after a core reset.
 - From the third ``clk`` edge after ``rst_n`` falls until after it rises, ``prop_ready``, ``pool_valid``, ``axi_arvalid`` and ``axi_rready`` are 0. ``ring_dout_valid`` is 0 in the same way during ``ring_rst_n``.
 - After ``rst_n``, ``prop_ready`` rises only once the hash banks are cleared (256 cycles) and the configuration has come over from the ring side.
-- ``ring_rst_n`` alone returns the ring registers to their reset values and leaves the core's configuration and traffic alone.
+- ``ring_rst_n`` alone returns the ring registers that the host writes to their reset values and leaves the core's configuration and traffic alone.
+- The core's status crosses to the ring in a four-phase handshake that the ring side leads, which neither reset cuts. While ``rst_n`` is held, ``STATUS`` bit 0 and the counters read 0 over the ring within 64 ``ring_clk`` cycles. At power-up both resets are asserted; a host that configures the ring before it releases the core reads ``STATUS`` bit 0 and the counters as 0 from the first frame after the ring reset.
 
 AXI read port
 -------------
@@ -228,7 +229,7 @@ The ring node passes each byte from ``ring_din`` to ``ring_dout`` two ``ring_clk
      - reserved
      - reads 0 (``OVERFLOW_LAST`` at ``rpe_1g2_ovf``)
 
-Registers 0x01 to 0x0B reach the core only through an update. The host must not send a proposal meant for the new configuration before ``UPDATE`` reads 0.
+Registers 0x01 to 0x0B reach the core only through an update, or through the core's own request after ``rst_n``, which takes them as they then hold. The host must not send a proposal meant for the new configuration before ``UPDATE`` reads 0. ``STATUS`` bit 0 is 1 while the core is out of reset, configured and not in an update; ``prop_ready`` can still be 0 while points back up.
 
 Host software
 -------------
@@ -238,7 +239,7 @@ The host builds the voxel table in memory and programs the block over the ring. 
 - The table holds ``LENGTH`` voxels sorted by strictly increasing linear index, with keys at ``KEY_BASE`` (32-bit little-endian words) and feature rows at ``FEATURE_BASE`` (32 bytes each). A key of 2^24 or more is a bad key.
 - Both bases are 256-byte aligned. The memory just past the last key group must be readable, because the whole key beat of the last group is read.
 - The grid product ``VS_x`` x ``VS_y`` x ``VS_z`` must not exceed 2^24.
-- Proposals must arrive in non-decreasing order of ``lo``, counted afresh after a reset or a restart.
+- Proposals must arrive in non-decreasing order of ``lo``, counted afresh after a reset or an update that empties the window (interface specification, Updates, step 4).
 - A new frame written into the same buffer needs ``RESTART``, because the same base and length do not empty the window.
 - After a frame, the host reads the counters. A rise in ``DROPS``, ``AXI_ERRORS`` or ``BAD_KEYS`` means that voxels were left out of the results.
 
@@ -256,7 +257,7 @@ No fix is built into the block. The overflow report names the proposal but leave
 Scan
 ----
 
-There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk`` registers and chain 15 holds ``ring_clk`` registers. ``scan_en`` is also the test enable of every clock gate, so every gated clock runs while it is 1. It must be held at 0 in functional mode. Shift runs at 10 ns on both clocks. The chains are stitched by location, so their order comes from the layout, and the hand-off netlist shows it.
+There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk`` registers and chain 15 holds ``ring_clk`` registers. ``scan_en`` is also the test enable of every clock gate, so every gated clock runs while it is 1. It must be held at 0 in functional mode. Shift runs at 10 ns on both clocks. The shift mode's constraints time ``scan_en`` as an input on both clocks with the scan ports' budget: the tester changes it between the mean clock arrival of an edge and 2.5 ns after it, for both clocks, and holds it until the next such window, into the scan enables of every flip-flop and the test enables of every clock gate, chain 15's ``ring_clk`` side included. The chains are stitched by location, so their order comes from the layout, and the hand-off netlist shows it.
 
 The 64 spare flip-flops for the change order (32 on ``clk``, 32 on ``ring_clk``) are clocked but on no chain, and the test program must not expect them to shift. In the clean-checkout run the shift simulation stopped at its chain trace for that reason. The trace now leaves unused spares out of its count, and on the same final netlist the shift simulation then passed through all 16 chains (9,462 flip-flops). The four-state reset simulation passed on the RTL and on that netlist within the run. In the release run both simulations passed on the final netlists of both levels. The change order takes 40 of the spare flip-flops onto the chains, which then hold 9,502 flip-flops, 588 or 589 on each ``clk`` chain and 678 on chain 15.
 

@@ -28,7 +28,7 @@ All ports are synchronous to ``clk`` except the ring ports (``ring_clk``) and th
    * - ``ring_clk``
      - in
      - 1
-     - ring clock, 10 ns, asynchronous to ``clk``
+     - ring clock, 10 ns, asynchronous to ``clk``; must run whenever ``rst_n`` is high
    * - ``ring_rst_n``
      - in
      - 1
@@ -183,7 +183,7 @@ Each proposal has a conservative index range ``[lo, hi]``:
 - ``Y_lo``, ``Y_hi`` alike with ``cy``, ``B`` and ``D``; ``Z_lo``, ``Z_hi`` with ``cz << 4`` and ``E``.
 - ``lo = (X_lo * VS_y + Y_lo) * VS_z + Z_lo``, ``hi = (X_hi * VS_y + Y_hi) * VS_z + Z_hi``.
 
-Every in-grid neighbour index of the proposal lies in ``[lo, hi]``. Proposals must arrive in non-decreasing order of ``lo``, counted afresh after a reset or a restart. The result of a proposal that breaks the order is not defined, because it can miss voxels that an earlier proposal let go, or read rows that replaced them.
+Every in-grid neighbour index of the proposal lies in ``[lo, hi]``. Proposals must arrive in non-decreasing order of ``lo``, counted afresh after a reset or an update that empties the window (Updates, step 4). The result of a proposal that breaks the order is not defined, because it can miss voxels that an earlier proposal let go, or read rows that replaced them.
 
 Pooling
 -------
@@ -274,10 +274,10 @@ A proposal is waiting from acceptance until it starts, and in flight from its st
 
 - The refill unit reads the table in order while window slots are free. When the window is full, the oldest voxel is evicted if its key is below ``L``. A slot whose voxel was dropped holds nothing and is freed as soon as it is the oldest.
 - A waiting proposal starts, when the one before it has started, as soon as every table voxel with a key up to its ``hi`` has been inserted or dropped, or the table is exhausted. The refill unit reads keys ahead of the free window slots, and the decision waits for the key of the next voxel, so a window that fills exactly at ``hi`` is not an overflow. A bad next key is dropped before the decision.
-- If the window is full, its oldest voxel cannot be evicted and no proposal is in flight, the oldest waiting proposal starts with what is present, and ``OVERFLOWS`` counts it. A younger proposal never does this. It waits for the older ones to retire.
+- If the window is full, its oldest voxel cannot be evicted and no proposal is in flight, the oldest waiting proposal starts with what is present, and ``OVERFLOWS`` counts it. A younger proposal never does this. It waits for the older ones to retire. When the window holds 1,024 voxels, the decision waits for the next voxel's feature beat, and a next voxel with a bad key or a failed key or feature beat is dropped before it, without a slot.
 - An insert whose chain is full evicts the oldest voxel while that is allowed. If nothing can be evicted, it waits while a proposal is in flight, while none is waiting, or while its key is above ``hi`` of the oldest waiting proposal. Otherwise it is dropped and ``DROPS`` counts it.
 - A bad key is dropped and counted in ``BAD_KEYS``. A voxel dropped for a bad key or an error response takes its window slot without waiting for it to be free, holds nothing, and counts towards the 1,024 slots until it is the oldest.
-- ``AXI_ERRORS`` counts every beat whose response is not OKAY and every ``axi_rlast`` that disagrees with the burst length; beats are framed by ``axi_arlen``. A bad key in a key beat that failed counts only as an error. Beats discarded during a restart are not counted.
+- ``AXI_ERRORS`` counts every beat whose response is not OKAY and every ``axi_rlast`` that disagrees with the burst length; beats are framed by ``axi_arlen``. A bad key in a key beat that failed counts only as an error. Beats discarded during a restart are not counted. A failed beat is counted when the refill takes it in table order, which can be long after it arrived.
 
 With sorted proposals, no overflow and no drop, a proposal sees exactly the table voxels whose keys lie in ``[lo, hi]``. In general the window is always a run of consecutive table voxels, less the dropped ones, and the outcome of every case above is fixed by the inputs alone.
 
@@ -349,11 +349,11 @@ A node forwards a frame whose done bit is 1 unchanged. It forwards a frame whose
      - 0
    * - 0x10
      - ``STATUS``
-     - 0 core ready for proposals, 1 update pending
+     - 0 core ready: 1 while the core is out of reset, configured and not in an update (``prop_ready`` can still be 0 while points back up); 1 update pending
      - 0
    * - 0x11
      - ``PROPOSALS``
-     - 15:0, proposals retired
+     - 15:0, proposals retired: a proposal counts once its point 215 has entered the output stage, which holds up to two words, so ``PROPOSALS`` can rise before ``pool_last`` has transferred
      - 0
    * - 0x12
      - ``OVERFLOWS``
@@ -372,7 +372,7 @@ A node forwards a frame whose done bit is 1 unchanged. It forwards a frame whose
      - 15:0
      - 0
 
-Registers 0x01 to 0x0B take effect in the core only through an update. A second ``UPDATE`` written while one is in progress is queued, with the ``RESTART`` bits of both combined, and copies the registers as they are when it is loaded. ``UPDATE`` also reads 1 while the core's own request after ``rst_n`` is pending. The counters saturate at 65,535, are cleared by ``rst_n`` only, and reach the ring within 64 ``ring_clk`` cycles of a change.
+Registers 0x01 to 0x0B take effect in the core only through an update or ``rst_n``: after ``rst_n`` the core takes the registers as they then hold, values written since the last ``UPDATE`` included. A second ``UPDATE`` written while one is in progress is queued, with the ``RESTART`` bits of both combined, and copies the registers as they are when it is loaded. It runs after the update in progress as an update of its own, and whether the table is then read from group 0 once or twice is free. Bits outside a register's named fields are not stored and read 0. ``UPDATE`` also reads 1 while the core's own request after ``rst_n`` is pending. The counters saturate at 65,535, are cleared by ``rst_n`` only, and reach the ring within 64 ``ring_clk`` cycles of a change.
 
 Updates
 ~~~~~~~
@@ -390,19 +390,20 @@ Proposals accepted before ``prop_ready`` falls use the old configuration, and pr
 Resets
 ------
 
-Both resets are asserted and released asynchronously, synchronized in their own domain by two flip-flops, and act synchronously. Hold each for at least four cycles of its clock. The logic leaves a reset on the third edge of its clock after the pin rises, and a port can transfer from that edge on.
+Both resets are asserted and released asynchronously, synchronized in their own domain by two flip-flops, and act synchronously. Hold each for at least four cycles of its clock. The logic leaves a reset on the third edge of its clock after the pin rises, and a port can transfer from that edge on. At power-up both resets are asserted, and the first frame after the ring reset reads ``STATUS`` bit 0 and the counters as 0 while ``rst_n`` is held.
 
 ``rst_n`` alone:
 
 - drops every proposal, point and read in progress. ``prop_ready``, ``pool_valid``, ``axi_arvalid`` and ``axi_rready`` are 0 from the third ``clk`` edge after ``rst_n`` falls until after it rises, so no port accepts a transfer while the logic behind it is in reset.
-- clears the counters. The ring registers keep their values.
-- afterwards, the core clears the hash banks, requests the whole configuration from the ring (its own copy was reset), empties the window, and raises ``prop_ready`` when both are done. Reading starts again from voxel 0.
+- clears the counters, and ``STATUS`` bit 0 is 0. The core's status keeps reaching the ring while ``rst_n`` is held, so the ring reads the counters and ``STATUS`` bit 0 as 0 within 64 ``ring_clk`` cycles of the clear, as after any change. The other ring registers keep their values.
+- afterwards, the core clears the hash banks, requests the whole configuration from the ring (its own copy was reset) and takes the ring registers as they then hold, empties the window, and raises ``prop_ready`` when both are done. Reading starts again from voxel 0.
 - ``rst_n`` must be asserted together with the reset of the memory port, because read data already in flight cannot be matched after it.
 
 ``ring_rst_n`` alone:
 
-- returns the ring registers to their reset values and drops any frame in progress. ``ring_dout_valid`` is 0, and bytes on ``ring_din`` are ignored, from the third ``ring_clk`` edge after ``ring_rst_n`` falls until after it rises.
-- leaves the core's configuration, the transfer register and all traffic alone. An update already requested completes with the values copied at the request. A configuration request from the core during the ring reset is served after it, with the reset values.
+- returns the ring registers that the host writes to their reset values and drops any frame in progress. ``ring_dout_valid`` is 0, and bytes on ``ring_din`` are ignored, from the third ``ring_clk`` edge after ``ring_rst_n`` falls until after it rises.
+- leaves the core's configuration, the transfer register and all traffic alone. An update already requested completes with the values copied at the request, and ``UPDATE`` reads 1 until the core has taken it. An ``UPDATE`` still queued behind it is dropped. A configuration request from the core during the ring reset is served after it, with the reset values.
+- leaves the ring's copy of ``STATUS`` and the counters as it is, unless the core is in reset or left it less than 64 ``clk`` cycles and three ``ring_clk`` cycles before; the copy then takes their reset values, which are also the core's. The status transfer starts again after the ring reset.
 
 Shared resources
 ----------------

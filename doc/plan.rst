@@ -161,7 +161,7 @@ Register ring
 
 The ring is an 8-bit daisy chain on ``ring_clk``. Frames are addressed by hop count, so a node needs no ID strap. The frame format and the registers are in the interface specification (Register ring). Address 0x0C is reserved for the hash salt of the change order.
 
-Configuration crosses into ``clk`` from a transfer register on the ring side. The transfer register is loaded at an update request and is not cleared by ``ring_rst_n``. A toggle request and acknowledge over ``rpe_sync`` synchronizers carries it, and the core captures the data only when the synchronized request says so. The core takes an update only when it is idle. Status comes back the same way, continuously, and reaches the ring within 64 ``ring_clk`` cycles.
+Configuration crosses into ``clk`` from a transfer register on the ring side. The transfer register is loaded at an update request and is not cleared by ``ring_rst_n``. A toggle request and acknowledge over ``rpe_sync`` synchronizers carries it, and the core captures the data only when the synchronized request says so. The core takes an update only when it is idle. Status comes back in a four-phase handshake that the ring side leads: the ring asks, the core loads a snapshot and holds it, and the ring captures it and asks again once the core's answer has fallen. Neither reset cuts it, and the status reaches the ring within 64 ``ring_clk`` cycles.
 
 Clocks and resets
 -----------------
@@ -843,5 +843,6 @@ The sign-off run covers the testbench on RTL and netlists, coverage, mutants, eq
 
 - a scan shift simulation through every chain
 - a short four-state simulation of reset, in which no control output may be unknown after reset
+- a simulation of the status transfer across resets (``make status-sim``): the ring's copy of ``STATUS`` and the counters while ``rst_n`` is held after traffic and from power-up, and ``rst_n`` and ``ring_rst_n`` pulses at random times, with every capture checked against the snapshot's last load; a planted fault that loads the snapshot while the ring captures it must fail it
 - a check of the placed design and the flow settings against the floorplan and scan targets (utilization, keep-out, pin sides and layers, macro orientation, chains, routing layers)
 - the SLVT share of cells

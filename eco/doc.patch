@@ -27,8 +27,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - 15:0
       - 0
  
--Registers 0x01 to 0x0B take effect in the core only through an update. A second ``UPDATE`` written while one is in progress is queued, with the ``RESTART`` bits of both combined, and copies the registers as they are when it is loaded. ``UPDATE`` also reads 1 while the core's own request after ``rst_n`` is pending. The counters saturate at 65,535, are cleared by ``rst_n`` only, and reach the ring within 64 ``ring_clk`` cycles of a change.
-+Registers 0x01 to 0x0C take effect in the core only through an update. A second ``UPDATE`` written while one is in progress is queued, with the ``RESTART`` bits of both combined, and copies the registers as they are when it is loaded. ``UPDATE`` also reads 1 while the core's own request after ``rst_n`` is pending. The counters saturate at 65,535, are cleared by ``rst_n`` only, and reach the ring within 64 ``ring_clk`` cycles of a change.
+-Registers 0x01 to 0x0B take effect in the core only through an update or ``rst_n``: after ``rst_n`` the core takes the registers as they then hold, values written since the last ``UPDATE`` included. A second ``UPDATE`` written while one is in progress is queued, with the ``RESTART`` bits of both combined, and copies the registers as they are when it is loaded. It runs after the update in progress as an update of its own, and whether the table is then read from group 0 once or twice is free. Bits outside a register's named fields are not stored and read 0. ``UPDATE`` also reads 1 while the core's own request after ``rst_n`` is pending. The counters saturate at 65,535, are cleared by ``rst_n`` only, and reach the ring within 64 ``ring_clk`` cycles of a change.
++Registers 0x01 to 0x0C take effect in the core only through an update or ``rst_n``: after ``rst_n`` the core takes the registers as they then hold, values written since the last ``UPDATE`` included. A second ``UPDATE`` written while one is in progress is queued, with the ``RESTART`` bits of both combined, and copies the registers as they are when it is loaded. It runs after the update in progress as an update of its own, and whether the table is then read from group 0 once or twice is free. Bits outside a register's named fields are not stored and read 0. ``UPDATE`` also reads 1 while the core's own request after ``rst_n`` is pending. The counters saturate at 65,535, are cleared by ``rst_n`` only, and reach the ring within 64 ``ring_clk`` cycles of a change.
  
  Updates
  ~~~~~~~
@@ -47,19 +47,19 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 @@ -396,13 +398,13 @@
  
  - drops every proposal, point and read in progress. ``prop_ready``, ``pool_valid``, ``axi_arvalid`` and ``axi_rready`` are 0 from the third ``clk`` edge after ``rst_n`` falls until after it rises, so no port accepts a transfer while the logic behind it is in reset.
- - clears the counters. The ring registers keep their values.
--- afterwards, the core clears the hash banks, requests the whole configuration from the ring (its own copy was reset), empties the window, and raises ``prop_ready`` when both are done. Reading starts again from voxel 0.
-+- afterwards, the core requests the whole configuration from the ring (its own copy was reset). Once it is loaded, the core empties the window, clears the hash banks with the hash salt taken from it, and raises ``prop_ready`` when the clear is done. Reading starts again from voxel 0.
+ - clears the counters, and ``STATUS`` bit 0 is 0. The core's status keeps reaching the ring while ``rst_n`` is held, so the ring reads the counters and ``STATUS`` bit 0 as 0 within 64 ``ring_clk`` cycles of the clear, as after any change. The other ring registers keep their values.
+-- afterwards, the core clears the hash banks, requests the whole configuration from the ring (its own copy was reset) and takes the ring registers as they then hold, empties the window, and raises ``prop_ready`` when both are done. Reading starts again from voxel 0.
++- afterwards, the core requests the whole configuration from the ring (its own copy was reset) and takes the ring registers as they then hold. Once it is loaded, the core empties the window, clears the hash banks with the hash salt taken from it, and raises ``prop_ready`` when the clear is done. Reading starts again from voxel 0.
  - ``rst_n`` must be asserted together with the reset of the memory port, because read data already in flight cannot be matched after it.
  
  ``ring_rst_n`` alone:
  
- - returns the ring registers to their reset values and drops any frame in progress. ``ring_dout_valid`` is 0, and bytes on ``ring_din`` are ignored, from the third ``ring_clk`` edge after ``ring_rst_n`` falls until after it rises.
--- leaves the core's configuration, the transfer register and all traffic alone. An update already requested completes with the values copied at the request. A configuration request from the core during the ring reset is served after it, with the reset values.
-+- leaves the core's configuration, the hash salt, the transfer register and all traffic alone. An update already requested completes with the values copied at the request, its ``SALT`` included. A configuration request from the core during the ring reset is served after it, with the reset values.
+ - returns the ring registers that the host writes to their reset values and drops any frame in progress. ``ring_dout_valid`` is 0, and bytes on ``ring_din`` are ignored, from the third ``ring_clk`` edge after ``ring_rst_n`` falls until after it rises.
+-- leaves the core's configuration, the transfer register and all traffic alone. An update already requested completes with the values copied at the request, and ``UPDATE`` reads 1 until the core has taken it. An ``UPDATE`` still queued behind it is dropped. A configuration request from the core during the ring reset is served after it, with the reset values.
++- leaves the core's configuration, the hash salt, the transfer register and all traffic alone. An update already requested completes with the values copied at the request, its ``SALT`` included, and ``UPDATE`` reads 1 until the core has taken it. An ``UPDATE`` still queued behind it is dropped. A configuration request from the core during the ring reset is served after it, with the reset values.
+ - leaves the ring's copy of ``STATUS`` and the counters as it is, unless the core is in reset or left it less than 64 ``clk`` cycles and three ``ring_clk`` cycles before; the copy then takes their reset values, which are also the core's. The status transfer starts again after the ring reset.
  
  Shared resources
- ----------------
 diff -ruN a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
@@ -78,7 +78,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 -The ring is an 8-bit daisy chain on ``ring_clk``. Frames are addressed by hop count, so a node needs no ID strap. The frame format and the registers are in the interface specification (Register ring). Address 0x0C is reserved for the hash salt of the change order.
 +The ring is an 8-bit daisy chain on ``ring_clk``. Frames are addressed by hop count, so a node needs no ID strap. The frame format and the registers are in the interface specification (Register ring). Address 0x0C holds the hash salt of the change order.
  
- Configuration crosses into ``clk`` from a transfer register on the ring side. The transfer register is loaded at an update request and is not cleared by ``ring_rst_n``. A toggle request and acknowledge over ``rpe_sync`` synchronizers carries it, and the core captures the data only when the synchronized request says so. The core takes an update only when it is idle. Status comes back the same way, continuously, and reaches the ring within 64 ``ring_clk`` cycles.
+ Configuration crosses into ``clk`` from a transfer register on the ring side. The transfer register is loaded at an update request and is not cleared by ``ring_rst_n``. A toggle request and acknowledge over ``rpe_sync`` synchronizers carries it, and the core captures the data only when the synchronized request says so. The core takes an update only when it is idle. Status comes back in a four-phase handshake that the ring side leads: the ring asks, the core loads a snapshot and holds it, and the ring captures it and asks again once the core's answer has fallen. Neither reset cuts it, and the status reaches the ring within 64 ``ring_clk`` cycles.
  
 @@ -170,7 +170,7 @@
  
@@ -89,7 +89,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  - After ``ring_rst_n`` alone, the ring registers return to their reset values and ``ring_dout_valid`` stays low during the reset. The core keeps its configuration, and traffic goes on.
  - No port accepts a transfer while the logic behind it is in reset.
  
-@@ -427,7 +427,7 @@
+@@ -827,7 +827,7 @@
     * - ``overlap``
       - two overlapping proposals back to back under ``pool_ready`` stalls, then a third that overflows the window and is counted, and a fourth that follows it
     * - ``drop``
