@@ -577,6 +577,13 @@ if {[llength $repair_touched]} {
   global_route -end_incremental
 }
 
+# Routing the repair can leave a path of the change a few picoseconds late on the new
+# extraction (-1.0 ps on the bad key counter at the frozen block of release 1.5). A last round
+# swaps thresholds only, which keeps every footprint and pin, so no wire changes. Its margin of
+# 5 ps stands for the difference between this extraction and the sign-off's.
+repair_timing -setup -setup_margin 5 -sequence vt_swap
+rpe_slack_line "after threshold swap"
+
 # RECORD
 lassign [rpe_start_changes $block $start_place] moved resized removed
 rpe_log "start cells moved: [llength $moved]"
