@@ -2,20 +2,23 @@
 # laypnr runs flow/ovf_eco.tcl on the grade's final database through the stock flow's run
 # target, in a work folder of its own, and the stock final report and GDS merge follow. The
 # rule runs with the grade's variables (make ovf-final), and first holds the start to the
-# hashes of release 1.1.
+# grade's hashes of release 1.5.
+OVF_START_HASHES := runs/release_1.5.sha256
 OVF_ORFS := build/ovf/orfs
 OVF_RESULTS := $(OVF_ORFS)/results/asap7/$(TOP)/ovf
 OVF_REPORTS := $(OVF_ORFS)/reports/asap7/$(TOP)/ovf
 OVF_LOGS := $(OVF_ORFS)/logs/asap7/$(TOP)/ovf
 OVF_BACKEND = $(BACKEND) WORK_HOME=$(CURDIR)/$(OVF_ORFS) FLOW_VARIANT=ovf
 OVF_FINAL_INPUTS = $(OVF_EDITS) flow/ovf_eco.tcl $(BACKEND_SETTINGS) flow/final_pre.tcl flow/final_post.tcl \
-  flow/clock_report.tcl tools/ovf.mk runs/release_1.1.sha256
+  flow/clock_report.tcl tools/ovf.mk $(OVF_START_HASHES)
 
 $(OVF_DIR)/stamps/final.hash: $(OVF_EDITS) $(BUILD)/final.done FORCE
 	$(call stamp,$(OVF_FINAL_INPUTS) $(FINAL_DIR)/$(TOP)_final.odb $(FINAL_DIR)/$(TOP)_final.sdc,$(THRESHOLDS) $(THREADS))
 
 $(OVF_DIR)/final.done: $(OVF_DIR)/stamps/final.hash
-	python3 scripts/layout_hash.py --check runs/release_1.1.sha256
+	@mkdir -p $(OVF_DIR)
+	grep ' build/1g2/flow/final/' $(OVF_START_HASHES) > $(OVF_DIR)/grade_start.sha256
+	python3 scripts/layout_hash.py --check $(OVF_DIR)/grade_start.sha256
 	rm -rf $(OVF_RESULTS) $(OVF_REPORTS) $(OVF_LOGS) $(OVF_FINAL) $@
 	mkdir -p $(OVF_RESULTS) $(OVF_REPORTS) $(OVF_LOGS)
 	ln -s $(abspath $(FINAL_DIR)/$(TOP)_final.odb) $(OVF_RESULTS)/ovf_start.odb
