@@ -438,7 +438,8 @@ module rpe_status_tb;
   task automatic finish_run();
     $display("status: %0d snapshot loads, %0d ring captures, closest load %.3f ns before a capture edge, %0d copy checks",
              loads, captures, closest, copy_checks);
-    $display("status: a change of the core's status reaches the ring's copy %.3f to %.3f ns later", closest, latest);
+    $display("status: every capture %.3f ns or more after its snapshot's load; a change of the core's status reaches the ring's copy at most %.3f ns later",
+             closest, latest);
     if (errors) $fatal(1, "STATUS FAILED: case %s, seed %0d, clk %.3f ns, %0d errors", test_case, seed, clk_period, errors);
     $display("STATUS PASSED: case %s, seed %0d, clk %.3f ns", test_case, seed, clk_period);
     $finish;
