@@ -124,11 +124,11 @@ status-sim:
 	[ -z "$$failed" ] || { echo "status-sim: FAIL:$$failed"; exit 1; }; \
 	python3 -c 'import re, sys; \
 	  runs = [open(f).read() for f in sys.argv[1:]]; \
-	  spans = [tuple(map(float, m)) for r in runs for m in re.findall(r"reaches the ring.s copy ([0-9.]+) to ([0-9.]+) ns", r)]; \
+	  spans = [tuple(map(float, m)) for r in runs for m in re.findall(r"every capture ([0-9.]+) ns or more after .*at most ([0-9.]+) ns later", r)]; \
 	  captures = sum(int(m) for r in runs for m in re.findall(r"(\d+) ring captures", r)); \
 	  assert len(spans) == len(runs), "a run printed no figures"; \
-	  print(f"{len(runs)} runs, {captures} captures, each with the snapshot still since the ring_clk edge before; " \
-	        f"a status change reaches the ring {min(a for a, b in spans):.3f} to {max(b for a, b in spans):.3f} ns later")' \
+	  print(f"{len(runs)} runs, {captures} captures, each with the snapshot still since the ring_clk edge before and " \
+	        f"{min(a for a, b in spans):.3f} ns or more after its load; a status change on the ring at most {max(b for a, b in spans):.3f} ns later")' \
 	  $(foreach run,$(STATUS_RUNS),$(SIM_DIR)/status/$(subst :,_,$(run)).log) > $(SIM_DIR)/status/summary.txt \
 	  || { echo "status-sim: FAIL: figures, $(SIM_DIR)/status"; exit 1; }; \
 	echo "status-sim: PASS: $(RTL_DIR) at $(STATUS_CLK_PS) ps: $$(cat $(SIM_DIR)/status/summary.txt)" \
