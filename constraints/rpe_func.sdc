@@ -81,7 +81,7 @@ if {$scan_free} {
   # Only the layout flow reads this branch. scan_en is timed on clk here to give the shift
   # paths their hold repair, but it changes only between modes, so its setup into the
   # ring_clk flip-flops is not a crossing to repair. Sign-off holds it by case analysis in
-  # func and times it on the 10 ns clocks in shift.
+  # both modes (0 in func, 1 in shift); make scan-en-window times it on the final layout.
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 

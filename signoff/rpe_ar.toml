@@ -91,20 +91,6 @@ modes = ["func"]
 reason = "asynchronous reset inputs, synchronized by two flip-flops in their own domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset_sync.stage_one"]
-modes = ["shift"]
-reason = "the core reset in shift mode, where scan_en is timed rather than held, so that in capture cycles it reaches the first flip-flop of its synchronizer as in the functional mode"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.stage_one"]
-modes = ["shift"]
-reason = "the ring reset in shift mode, where scan_en is timed rather than held, so that in capture cycles it reaches the first flip-flop of its synchronizer as in the functional mode"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg.request", "u_cfg.acknowledge", "u_cfg.fetch", "u_cfg.settle_count[6]", "u_cfg.status_take", "u_cfg.status_held"]
 reason = "single-bit levels of the configuration transfer's toggle handshake and of the status transfer's four-phase handshake, each into a two-flop synchronizer"
