@@ -113,6 +113,7 @@ include mk/lp.mk
 include mk/lp_rtl.mk
 include mk/ar.mk
 include mk/power.mk
+include mk/scan_en.mk
 include mk/reproduce.mk
 
 clean:

@@ -78,6 +78,8 @@ signoff-frozen: $(BUILD)/final.done $(POWER_LIBS)
 	$(MAKE) --no-print-directory reset-sim SIM_NETLIST=$(FINAL_NETLIST) || echo reset-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory status-sim || echo status-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory status-sim-fault || echo status-sim-fault >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-en-window SCAN_EN_RUN=$(SIGNOFF_OUT) || echo scan-en-window >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-en-window-fault SCAN_EN_RUN=$(SIGNOFF_OUT) || echo scan-en-window-fault >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "frozen block sign-off failed:" $$(cat $(SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
 	@echo "make signoff-frozen: every part passed"
 
@@ -102,6 +104,7 @@ signoff-eco: build/eco/final.done $(POWER_LIBS)
 	$(MAKE) --no-print-directory reset-sim SIM_NETLIST=$(ECO_FINAL_NETLIST) SIM_DIR=build/eco/sim RTL_DIR=build/eco/src/rtl \
 	  || echo reset-sim >> $(ECO_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory status-sim SIM_DIR=build/eco/sim RTL_DIR=build/eco/src/rtl || echo status-sim >> $(ECO_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-en-window SCAN_EN_RUN=$(ECO_SIGNOFF_OUT) || echo scan-en-window >> $(ECO_SIGNOFF_FAILED)
 	@if [ -s $(ECO_SIGNOFF_FAILED) ]; then echo "change order sign-off failed:" $$(cat $(ECO_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
 	@echo "make signoff-eco: every part passed"
 
@@ -135,6 +138,8 @@ signoff-1g2: build/eco/final.done $(POWER_LIBS)
 	  || echo scan-sim >> $(GRADE_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory grade-reset-sim SIM_NETLIST=$(GRADE_FINAL_NETLIST) || echo reset-sim >> $(GRADE_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory grade-status-sim STATUS_CLK_PS=833 || echo status-sim >> $(GRADE_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-en-window SCAN_EN_RUN=$(GRADE_SIGNOFF_OUT) SCAN_EN_SDC=constraints/$(TOP)_1g2_shift.sdc \
+	  || echo scan-en-window >> $(GRADE_SIGNOFF_FAILED)
 	@if [ -s $(GRADE_SIGNOFF_FAILED) ]; then echo "speed grade sign-off failed:" $$(cat $(GRADE_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
 	@echo "make signoff-1g2: every part passed"
 
@@ -163,6 +168,8 @@ signoff-ovf: build/eco/final.done $(POWER_LIBS)
 	$(MAKE) --no-print-directory reset-sim SIM_NETLIST=$(OVF_FINAL_NETLIST) SIM_DIR=build/ovf/sim RTL_DIR=build/ovf/src/rtl \
 	  || echo reset-sim >> $(OVF_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory status-sim $(OVF_BENCH_VARS) STATUS_CLK_PS=833 || echo status-sim >> $(OVF_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-en-window SCAN_EN_RUN=$(OVF_SIGNOFF_OUT) SCAN_EN_SDC=constraints/$(TOP)_1g2_shift.sdc \
+	  || echo scan-en-window >> $(OVF_SIGNOFF_FAILED)
 	@if [ -s $(OVF_SIGNOFF_FAILED) ]; then echo "overflow report sign-off failed:" $$(cat $(OVF_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
 	@echo "make signoff-ovf: every part passed"
 
@@ -195,6 +202,8 @@ signoff-lp: build/eco/final.done $(POWER_LIBS)
 	$(MAKE) --no-print-directory lp-scan-sim SIM_NETLIST=$(LP_FINAL_NETLIST) || echo scan-sim >> $(LP_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory lp-reset-sim SIM_NETLIST=$(LP_FINAL_NETLIST) || echo reset-sim >> $(LP_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory lp-status-sim || echo status-sim >> $(LP_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-en-window SCAN_EN_RUN=$(LP_SIGNOFF_OUT) SCAN_EN_SDC=constraints/$(TOP)_lp_shift.sdc \
+	  || echo scan-en-window >> $(LP_SIGNOFF_FAILED)
 	@if [ -s $(LP_SIGNOFF_FAILED) ]; then echo "power recovery sign-off failed:" $$(cat $(LP_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
 	@echo "make signoff-lp: every part passed"
 
@@ -229,6 +238,8 @@ signoff-ar: build/eco/final.done $(POWER_LIBS)
 	$(MAKE) --no-print-directory ar-scan-sim SIM_NETLIST=$(AR_FINAL_NETLIST) || echo scan-sim >> $(AR_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory ar-reset-sim SIM_NETLIST=$(AR_FINAL_NETLIST) || echo reset-sim >> $(AR_SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory ar-status-sim || echo status-sim >> $(AR_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-en-window SCAN_EN_RUN=$(AR_SIGNOFF_OUT) SCAN_EN_SDC=constraints/$(TOP)_lp_shift.sdc \
+	  || echo scan-en-window >> $(AR_SIGNOFF_FAILED)
 	@if [ -s $(AR_SIGNOFF_FAILED) ]; then echo "area recovery sign-off failed:" $$(cat $(AR_SIGNOFF_FAILED) | paste -sd, -); exit 1; fi
 	@echo "make signoff-ar: every part passed, sign-off $$($(call verdict_of,$(AR_SIGNOFF_OUT)/report.json))"
 
