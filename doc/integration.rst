@@ -257,7 +257,7 @@ No fix is built into the block. The overflow report names the proposal but leave
 Scan
 ----
 
-There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk`` registers and chain 15 holds ``ring_clk`` registers. ``scan_en`` is also the test enable of every clock gate, so every gated clock runs while it is 1. It must be held at 0 in functional mode. Shift runs at 10 ns on both clocks. The shift mode's constraints time ``scan_en`` as an input on both clocks with the scan ports' budget: the tester changes it between the mean clock arrival of an edge and 2.5 ns after it, for both clocks, and holds it until the next such window, into the scan enables of every flip-flop and the test enables of every clock gate, chain 15's ``ring_clk`` side included. The chains are stitched by location, so their order comes from the layout, and the hand-off netlist shows it.
+There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk`` registers and chain 15 holds ``ring_clk`` registers. ``scan_en`` is also the test enable of every clock gate, so every gated clock runs while it is 1. It must be held at 0 in functional mode. Shift runs at 10 ns on both clocks. The tester changes ``scan_en`` only between the mean clock arrival of an edge and 2.5 ns after it, on both clocks, and leaves it stable for the rest of each 10 ns period. The sign-off's shift mode holds ``scan_en`` at 1 and does not time it: timed on both clocks with that window, each clock's delay reaches the other clock's registers as a crossing of 2.5 ns, beyond the one core period that bounds every crossing. ``make scan-en-window`` times it that way on each level's final layout instead, into the scan enables of every flip-flop and the test enables of every clock gate, chain 15's ``ring_clk`` side included, at SS and FF; its results are in the release 1.5 section below. The chains are stitched by location, so their order comes from the layout, and the hand-off netlist shows it.
 
 The 64 spare flip-flops for the change order (32 on ``clk``, 32 on ``ring_clk``) are clocked but on no chain, and the test program must not expect them to shift. In the clean-checkout run the shift simulation stopped at its chain trace for that reason. The trace now leaves unused spares out of its count, and on the same final netlist the shift simulation then passed through all 16 chains (9,462 flip-flops). The four-state reset simulation passed on the RTL and on that netlist within the run. In the release run both simulations passed on the final netlists of both levels. The change order takes 40 of the spare flip-flops onto the chains, which then hold 9,502 flip-flops, 588 or 589 on each ``clk`` chain and 678 on chain 15.
 
