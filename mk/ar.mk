@@ -92,12 +92,13 @@ bump-sources-ar: $(BUILD)/final.done
 	python3 scripts/bump_sources.py $(FINAL_DEF) --out $(AR_BUMP_SOURCES)
 
 # CONTINUOUS INTEGRATION
-# The level's lock check, its floorplan database with the topology's floorplan-stage items and
-# their planted faults, and the early sign-off on that database. Its RTL and netlist are the
-# power recovery level's, whose checks ci-lp runs.
+# The level's lock and design checks, its floorplan database with the topology's floorplan-stage
+# items and their planted faults, and the early sign-off on that database. Its RTL and netlist
+# are the power recovery level's, whose other checks ci-lp runs. A run must judge something, and
+# CI has no lock beside it, so the design check goes with the lock check.
 .PHONY: ci-ar
 ci-ar: $(LP_DIR)/src.done
-	signoff run signoff/$(TOP)_ar.toml --only lock --out build/signoff/ci_ar
+	signoff run signoff/$(TOP)_ar.toml --only lock,design --out build/signoff/ci_ar
 	$(MAKE) ar-floorplan
 	$(MAKE) ar-check-floorplan-ar CHECK_STAGE=floorplan
 	$(MAKE) ar-check-floorplan-ar-fault
