@@ -9,8 +9,9 @@ THREADS := 4
 FUNC_SDC ?= constraints/rpe_func.sdc
 FLOW_CONFIG ?= flow/config.mk
 BACKEND_CONFIG ?= flow/backend_config.mk
-# Further files that a variant's layout settings read, hashed into every layout stage
-FLOW_EXTRA_INPUTS ?=
+# Further files that a variant's layout settings read, hashed into every layout stage. The
+# frozen block reads release 1.0's floorplan and the grade's floorplan hooks.
+FLOW_EXTRA_INPUTS ?= grade/floorplan.def flow/grade/floorplan_post.tcl flow/grade/skip_io_post.tcl
 
 # RTL
 # The package comes first. The behavioural clock gate of the RTL is replaced by
@@ -79,7 +80,7 @@ endef
 SYNTH_LIKE ?=
 SYNTH_INPUTS = $(SYNTH_RTL) $(GATE_RTL) $(FUNC_SDC) tools/synth.tcl tools/flow.mk $(SYNTH_LIKE)
 FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_EXTRA_INPUTS) \
-  $(addprefix flow/,plan.tcl outline.tcl scan_swap.tcl pins.tcl macro_place.tcl keepout.tcl tapcell.tcl pdn.tcl)
+  $(addprefix flow/,plan.tcl scan_swap.tcl macro_place.tcl keepout.tcl tapcell.tcl pdn.tcl)
 PLACE_INPUTS = $(DEF_DIR)/2_4_floorplan_pdn.def $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_EXTRA_INPUTS) \
   $(addprefix flow/,scan_stitch.tcl scan_enable_tree.tcl spare_cells.tcl clear_blockages.tcl global_place_post.tcl check_place.tcl \
   resize_post.tcl detail_place_post.tcl report_timing.tcl)

@@ -23,10 +23,18 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The outline comes from the netlist's area in the first hook.
-export PRE_FLOORPLAN_TCL = $(RPE_FLOW)/outline.tcl
-export POST_FLOORPLAN_TCL = $(RPE_FLOW)/scan_swap.tcl
-export IO_CONSTRAINTS = $(RPE_FLOW)/pins.tcl
+# The frozen block keeps release 1.0's die, core rows and pins, which the SoC's floorplan and
+# the integration notes' pin map hold. They come from grade/floorplan.def, written from the
+# change order's final layout of release 1.0, whose die, rows and pins are the frozen block's,
+# so the outline is not sized from the cell area and the pin placer does not run. With the
+# changed netlist of release 1.5 the pin placer moved 717 pins. flow/outline.tcl and
+# flow/pins.tcl, which made the floorplan first, stay in the tree and run at release 1.0's
+# commit (c2d3d60). The first global placement, which the scan stitching needs, then runs in
+# its hook, as for the grade.
+export FLOORPLAN_DEF = $(RPE_ROOT)/grade/floorplan.def
+export PRE_FLOORPLAN_TCL =
+export IO_CONSTRAINTS =
+export POST_FLOORPLAN_TCL = $(RPE_FLOW)/grade/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(RPE_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export PRE_TAPCELL_TCL = $(RPE_FLOW)/keepout.tcl
@@ -38,7 +46,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RPE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RPE_FLOW)/grade/skip_io_post.tcl
 export POST_GLOBAL_PLACE_TCL = $(RPE_FLOW)/global_place_post.tcl
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(RPE_FLOW)/resize_post.tcl
