@@ -296,9 +296,10 @@ rpe_log "tree: $moved_pins clock and scan enable pins moved to the nearest net o
 # A new clock gate drives its flip-flops straight, with no branch of its own behind it. On the
 # leaf of its nearest sink its flip-flops came 55 ps after the register mean at SS, and a 1x
 # gate gave them a 66 ps edge at TT. So it is taken one level above that leaf, as the tree's
-# own gates are, and becomes a 3x gate. It may then move by a site or two in legalization,
-# which a spare that the change takes may do.
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+# own gates are. On the frozen block of release 1.5 a 3x gate there still gave the hash salt's
+# ten flip-flops a 62.6 ps edge at TT, so it becomes a 5x gate. It may then move by a site or
+# two in legalization, which a spare that the change takes may do.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 foreach inst $eco_cells {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]

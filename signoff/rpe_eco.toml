@@ -113,7 +113,7 @@ reason = "the core-side status snapshot loads only on the clk cycle in which the
 # The change order starts from the frozen block's final layout. Pins, their order, the outline
 # and every placed cell of the start stay as they are, but for two kinds of cell. A spare that
 # the change takes is renamed to its new register or gate, so its spare name leaves the layout.
-# The 114 gates below drove only the old logic of changed registers, were left unloaded by the
+# The 115 gates below drove only the old logic of changed registers, were left unloaded by the
 # patch and are removed. The change order's layout stage lists them as removed start cells on
 # the frozen block's layout of release 1.5.
 [frozen]
@@ -122,19 +122,19 @@ keep = ["pins", "pin_order", "outline", "placement"]
 reason = "spare cells taken by the change order, and the gates that its patch left unloaded"
 except = [
   "spare_*",
-  "_50007_", "_50284_", "_50952_", "_52649_", "_52660_", "_52664_", "_52665_", "_52669_",
-  "_52677_", "_52678_", "_52679_", "_52680_", "_52683_", "_52684_", "_52685_", "_52686_",
-  "_52687_", "_52688_", "_52689_", "_52690_", "_52692_", "_52693_", "_52694_", "_52695_",
-  "_52696_", "_52697_", "_52698_", "_52699_", "_52701_", "_52702_", "_52703_", "_52704_",
-  "_52705_", "_52706_", "_52707_", "_52708_", "_52710_", "_52711_", "_52712_", "_52713_",
-  "_52714_", "_52715_", "_52717_", "_52718_", "_52719_", "_52720_", "_52721_", "_52722_",
-  "_52724_", "_52725_", "_52726_", "_52727_", "_52728_", "_53026_", "_53032_", "_53033_",
-  "_53034_", "_53035_", "_53036_", "_53037_", "_53038_", "_53040_", "_53042_", "_53043_",
-  "_53044_", "_53046_", "_53047_", "_53051_", "_53053_", "_53054_", "_53055_", "_53057_",
-  "_53058_", "_53060_", "_53061_", "_53062_", "_53066_", "_53069_", "_53073_", "_53077_",
-  "_53079_", "_53080_", "_53082_", "_66427_", "_66458_", "_66748_", "_70015_", "_71615_",
-  "_71616_", "_71617_", "_71619_", "_71621_", "_71705_", "_71706_", "_71707_", "_71709_",
-  "_71710_", "_71712_", "_71715_", "_71717_", "_71718_", "_71721_", "_71724_", "_71725_",
-  "_71727_", "_71728_", "_71732_", "_71735_", "_72447_", "_72448_", "_72449_", "_72452_",
-  "rebuffer3950", "rebuffer3951",
+  "_50007_", "_50284_", "_52649_", "_52660_", "_52664_", "_52665_", "_52669_", "_52677_",
+  "_52678_", "_52679_", "_52680_", "_52683_", "_52684_", "_52685_", "_52686_", "_52687_",
+  "_52688_", "_52689_", "_52690_", "_52692_", "_52693_", "_52694_", "_52695_", "_52696_",
+  "_52697_", "_52698_", "_52699_", "_52701_", "_52702_", "_52703_", "_52704_", "_52705_",
+  "_52706_", "_52707_", "_52708_", "_52710_", "_52711_", "_52712_", "_52713_", "_52714_",
+  "_52715_", "_52717_", "_52718_", "_52719_", "_52720_", "_52721_", "_52722_", "_52724_",
+  "_52725_", "_52726_", "_52727_", "_52728_", "_53026_", "_53032_", "_53034_", "_53035_",
+  "_53036_", "_53037_", "_53038_", "_53040_", "_53042_", "_53043_", "_53044_", "_53046_",
+  "_53047_", "_53051_", "_53053_", "_53054_", "_53055_", "_53057_", "_53058_", "_53060_",
+  "_53061_", "_53062_", "_53066_", "_53069_", "_53073_", "_53077_", "_53079_", "_53080_",
+  "_53082_", "_66427_", "_66458_", "_66748_", "_70015_", "_71615_", "_71616_", "_71617_",
+  "_71619_", "_71621_", "_71705_", "_71706_", "_71707_", "_71709_", "_71710_", "_71712_",
+  "_71715_", "_71717_", "_71718_", "_71721_", "_71724_", "_71725_", "_71727_", "_71728_",
+  "_71732_", "_71735_", "_72447_", "_72448_", "_72449_", "_72452_", "rebuffer1176", "rebuffer4119",
+  "rebuffer4120", "rebuffer5790", "rebuffer7883",
 ]
