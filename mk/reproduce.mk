@@ -12,6 +12,7 @@ ifneq ($(BUILD),build/flow)
 	$(error make reproduce rebuilds the layouts under build/flow, build/eco, build/1g2, build/ovf, build/lp and build/ar, not $(BUILD))
 endif
 	rm -rf build/flow build/eco build/1g2 build/ovf build/lp build/ar
+	mkdir -p build
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory final eco-final grade-final ovf-final lp-final ar-final > build/reproduce.log 2>&1 || { tail -30 build/reproduce.log; exit 1; }; \
 	echo "reproduce: six levels rebuilt in $$(( $$(date +%s) - start )) s"
