@@ -3,7 +3,7 @@ Integration notes
 
 Taurage-RPE is a flat hard block. The automotive ADAS SoC carries two instances, one per detection pipeline, and both use the same views. Each instance has its own proposal and pooled output ports, its own AXI read master and its own ring node, and the instances share nothing inside. The behaviour at the ports is defined in the interface specification. These notes cover what the top and the host software must provide around the block.
 
-Layout figures come from ``make signoff`` run from a clean checkout of commit a053e3b, called the clean-checkout run below. It rebuilt the frozen layout from the RTL and judged it with the whole sign-off, in both modes and at every corner. Release 1.0 (``make signoff`` from a clean checkout of commit c2d3d60, record "Release 1.0") rebuilt the same frozen layout, byte for byte in its DEF, and signed it off with SIGNOFF PASS, so the figures hold for the released block. The earlier run had ended SIGNOFF FAIL only on one bench figure missing from ``runs/signoff.csv``. Each table names its source.
+Layout figures come from ``make signoff`` run from a clean checkout of commit a053e3b, called the clean-checkout run below. It rebuilt the frozen layout from the RTL and judged it with the whole sign-off, in both modes and at every corner. Release 1.0 (``make signoff`` from a clean checkout of commit c2d3d60, record "Release 1.0") rebuilt the same frozen layout, byte for byte in its DEF, and signed it off with SIGNOFF PASS, so the figures hold for the released block. The earlier run had ended SIGNOFF FAIL only on one bench figure missing from ``runs/signoff.csv``. Each table names its source. Release 1.5 laid every level out anew with the mended status transfer, in the same dies and pins. The figures of the sections below come from the layouts that they name, and those of release 1.5's layouts are in the section "Release 1.5" at the end.
 
 Outline and pins
 ----------------
@@ -332,7 +332,7 @@ Hand-off views
 
 The routed DEF stays with the final layout (``build/flow/final``). The views check themselves as they are built. The LEF is compared with the routed DEF (outline, pin names, layers and edges, and the obstructions), and the three Liberty models must hold the same pins and arcs with every clock-to-output arc slower at each slower corner.
 
-We ran ``make views`` once on the frozen layout as ``make final`` rebuilt it after the clean-checkout run. Its DEF is byte for byte that of the clean-checkout run, and the run built every view but the IR excerpt in 1 min 12 s. The LEF and Liberty checks passed. The table gives each model's clock-to-output and clock insertion at zero clock transition and at the smallest load of each table. Insertion is the model's range from the earliest to the latest register.
+``make views`` ran once on the frozen layout as ``make final`` rebuilt it after the clean-checkout run. Its DEF is byte for byte that of the clean-checkout run, and the run built every view but the IR excerpt in 1 min 12 s. The LEF and Liberty checks passed. The table gives each model's clock-to-output and clock insertion at zero clock transition and at the smallest load of each table. Insertion is the model's range from the earliest to the latest register.
 
 .. list-table:: Timing models from that run of ``make views``
    :header-rows: 1
@@ -705,3 +705,129 @@ Each edge holds release 1.3's pins in release 1.3's order and spacing, moved alo
 The port budgets count from the mean clock arrival at the registers, which is 34 ps later at SS than at the power recovery level, because the tree of this level bounds its skew to meet the plan's 30 ps target and delays the early branches to do so. A top that balances its clock to this level must take the later insertion delays above, and the ring clock's 407 ps at SS. The drop on VSS is the larger here, because the narrower die has fewer bumps. The spare cells are the power recovery level's 334 in the same groups, placed beside their units in the new floorplan.
 
 ``make views LEVEL=ar`` writes the level's LEF, Liberty models, SPEF, netlist, GDS and constraints (``rpe_lp_func.sdc`` and ``rpe_lp_shift.sdc``) from its final layout and the last whole sign-off run of it. Built from the final run (``VIEWS_RUN=build/signoff/rpe_ar_record``), the views passed their LEF and Liberty checks and time on their own extraction at setup +27.2 ps at SS and hold +6.3 ps at FF.
+
+Release 1.5
+-----------
+
+Release 1.5 lays every level out anew with the status transfer of the interface specification (Resets, Overflow report), in which the ring side leads the handshake and the ring reads ``STATUS`` bit 0 and every counter as 0 while ``rst_n`` is held. Ports, port budgets, registers, spare cell groups and scan ports are release 1.4's, and so are the commands of the constraint files, whose comments alone changed. Every level keeps its die and pins. The frozen block, the change order, the grade, the overflow report and the power recovery level have release 1.0's die and pins from ``grade/floorplan.def``, whose 755 signal pins the frozen block's final DEF holds at the same places and layers, and the area recovery level keeps the die and pins of its section above. Its final DEF holds the pins of that section's table, edge for edge and span for span. The change order is again an ECO on the frozen block's layout (306 cells added and 117 removed, 98 of the new cells taken from spares, 0 start cells moved or resized), and the overflow report again a metal-only change on the grade's (132 spare cells taken and 249 nets rerouted, with no cell added, removed, resized or moved).
+
+Every cell stands in a new place, so the figures of the sections above hold for the layouts that they name and not for release 1.5's. The table gives release 1.5's, from the release 1.5 run (``make signoff`` from a clean checkout of commit 3281353).
+
+.. list-table:: Figures of the release 1.5 run
+   :header-rows: 1
+
+   * - Figure
+     - ``rpe``
+     - ``rpe_eco``
+     - ``rpe_1g2``
+     - ``rpe_1g2_ovf``
+     - ``rpe_lp``
+     - ``rpe_ar``
+   * - Setup at SS, hold at FF
+     - +33.2 ps, +11.9 ps
+     - +12.7 ps, +12.2 ps
+     - +15.8 ps, +15.0 ps
+     - +15.8 ps, +10.0 ps
+     - +23.5 ps, +9.4 ps
+     - +24.5 ps, +5.0 ps
+   * - Mean ``clk`` insertion delay at the port registers, SS, TT, FF
+     - 266.1, 197.6, 158.6 ps
+     - 266.4, 197.8, 158.8 ps
+     - 262.7, 197.3, 159.9 ps
+     - 262.7, 197.3, 160.0 ps
+     - 266.0, 192.9, 150.9 ps
+     - 300.4, 212.6, 163.3 ps
+   * - Port register skew (sign-off bound)
+     - 15.0 ps (46.9 ps)
+     - 15.1 ps (46.9 ps)
+     - 12.6 ps (41.6 ps)
+     - 12.6 ps (41.6 ps)
+     - 16.2 ps (46.9 ps)
+     - 5.6 ps (46.9 ps)
+   * - Register skew (sign-off figure)
+     - 30.7 ps
+     - 30.6 ps
+     - 31.5 ps
+     - 31.6 ps
+     - 36.1 ps
+     - 17.4 ps
+   * - Mean ``ring_clk`` insertion delay, SS
+     - 223.7 ps
+     - 224.2 ps
+     - 231.3 ps
+     - 231.7 ps
+     - 223.2 ps
+     - 311.1 ps
+   * - Static IR drop, VDD and VSS
+     - 1.80%, 1.63%
+     - 1.80%, 1.63%
+     - 1.98%, 1.78%
+     - 1.98%, 1.78%
+     - 1.73%, 1.55%
+     - 1.43%, 2.27%
+   * - Power at TT, of it macros
+     - 48.1 mW, 31.2 mW
+     - 48.1 mW, 31.2 mW
+     - 53.5 mW, 34.8 mW
+     - 53.5 mW, 34.8 mW
+     - 45.2 mW, 31.2 mW
+     - 45.3 mW, 31.3 mW
+   * - Standard-cell power at TT for the workload's work
+     - 16.86 mW
+     - 16.84 mW
+     - 18.74 mW
+     - 18.75 mW
+     - 14.05 mW
+     - 14.08 mW
+   * - Cells placed, hold buffers
+     - 53,758, 7,963
+     - 53,947, 8,050
+     - 49,338, 2,462
+     - 49,338, 2,462
+     - 47,084, 1,672
+     - 46,372, 1,618
+   * - ``scan_en`` window, least setup at SS (``clk``, ``ring_clk``)
+     - 6,978.2, 6,896.4 ps
+     - 6,919.7, 6,831.4 ps
+     - 7,026.3, 6,609.8 ps
+     - 7,026.4, 6,606.3 ps
+     - 6,968.9, 6,982.9 ps
+     - 6,981.3, 6,833.3 ps
+   * - ``scan_en`` window, least hold at FF (``clk``, ``ring_clk``)
+     - 45.0, 65.2 ps
+     - 34.4, 67.0 ps
+     - 36.8, 49.4 ps
+     - 37.5, 49.4 ps
+     - 39.0, 76.0 ps
+     - 60.0, 83.9 ps
+
+A top that balances its clock to one of these levels must take the insertion delays of this table. The register skew is over the plan's 30 ps target at every level but the area recovery level, whose mean arrival at the port registers is 0.4 ps over the plan's 300 ps. Setup and hold are met at every level. The ``scan_en`` rows give the least slack of ``make scan-en-window`` over the scan enables of the flip-flops and the test enables of the clock gates, with ``scan_en`` changing between the mean clock arrival and 2.5 ns after it on each clock (Scan).
+
+``make views`` built the views of the six levels in the release run's checkout after the run, from its final layouts and its sign-off runs, in 32 to 40 s a level. Every LEF and Liberty check passed and every IR excerpt was taken, since the GDS and DEF were those that the sign-off had read. On their own extraction, without driving cells, the views time as follows in the functional mode.
+
+.. list-table:: Timing of the release 1.5 views (``make views``)
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+   * - ``rpe``
+     - +24.1 ps
+     - +11.9 ps
+   * - ``rpe_eco``
+     - +10.1 ps
+     - +12.2 ps
+   * - ``rpe_1g2``
+     - +12.8 ps
+     - +15.9 ps
+   * - ``rpe_1g2_ovf``
+     - +12.8 ps
+     - +15.8 ps
+   * - ``rpe_lp``
+     - +22.8 ps
+     - +10.4 ps
+   * - ``rpe_ar``
+     - +19.9 ps
+     - +3.4 ps
+
+The area recovery level's views hold +3.4 ps at FF, against +5.0 ps in the sign-off, so a top that closes hold against these models has that much less margin on the level's inputs.

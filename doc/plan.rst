@@ -797,7 +797,7 @@ The grid is the power recovery level's. The bump rule (``scripts/bump_sources.py
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
 
-The tree is the power recovery level's, sized by load from 4x to 12x buffers with 8x roots, from the entry at x = 106.956 um on the north edge. The plan's targets at SS stay: a mean insertion delay of at most 300 ps at the port registers and at most 30 ps of register skew. On the smaller die the builder, left unbounded, put the branches behind clock gates 34.2 ps apart, so the level gives it a skew bound of 20 ps (``-max_skew``). It then meets both targets, with a later mean arrival (run record "Area recovery at 937 ps", run B4). The hold scheme is the power recovery level's, with margins from ``make ar-hold-shift`` on the first routed build: 14 ps at data and macro inputs and 12 ps at scan inputs. The last design repair after global routing keeps a 10% slew margin, because two hold cells' loads crossed the 320 ps limit only after extraction.
+The tree is the power recovery level's, sized by load from 4x to 12x buffers with 8x roots, from the entry at x = 106.956 um on the north edge. The plan's targets at SS stay: a mean insertion delay of at most 300 ps at the port registers and at most 30 ps of register skew. On the smaller die the builder, left unbounded, put the branches behind clock gates 34.2 ps apart, so the level gives it a skew bound of 20 ps (``-max_skew``). In run B4 it then met both targets, with a later mean arrival (run record "Area recovery at 937 ps"). On release 1.5's layout the skew is 17.4 ps and the mean arrival 300.4 ps, 0.4 ps over the target (integration notes, Release 1.5). The hold scheme is the power recovery level's, with margins from ``make ar-hold-shift`` on the first routed build: 14 ps at data and macro inputs and 12 ps at scan inputs. The last design repair after global routing keeps a 10% slew margin, because two hold cells' loads crossed the 320 ps limit only after extraction.
 
 Spare cells
 ~~~~~~~~~~~

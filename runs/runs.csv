@@ -53,3 +53,12 @@ ci_ar,2026-12-22,ac5d38f,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run from a clean ch
 reproduce_1.4,2026-12-22,ac5d38f,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make reproduce from a clean checkout: five levels rebuilt in 725 s; all 10 layout hashes of releases 1.0 to 1.3 equal
 release_1.4,2026-12-22,92100a1,6_final,34.5,0.0,8.2,0,0,7191.6,46540,make signoff from a clean checkout with the lock beside it: SIGNOFF PASS for rpe (29) rpe_eco (30) rpe_1g2 (30) rpe_1g2_ovf (30) rpe_lp (30) and rpe_ar (30); own scripts pass on each; 7261 s; all 12 layout hashes equal; figures are rpe_ar's
 ci_1.4,2026-12-22,0d1b7d5,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run from a clean checkout with an empty HOME passed in 881 s after release 1.4
+release_1.5_rpe,2026-12-23,3281353,6_final,33.2,0.0,11.9,0,0,7798.7,53758,make signoff SIGNOFF_ARGS=--record from a clean checkout with the lock beside it: SIGNOFF PASS rpe (28 checks) and its level target; IR 1.80% worse rail; register skew 30.7 ps
+release_1.5_rpe_eco,2026-12-23,3281353,6_final,12.7,0.0,12.2,0,0,7817.4,53947,make signoff SIGNOFF_ARGS=--record from a clean checkout with the lock beside it: SIGNOFF PASS rpe_eco (29 checks) and its level target; IR 1.80% worse rail; register skew 30.6 ps
+release_1.5_rpe_1g2,2026-12-23,3281353,6_final,15.8,0.0,15.0,0,0,7479.4,49338,make signoff SIGNOFF_ARGS=--record from a clean checkout with the lock beside it: SIGNOFF PASS rpe_1g2 (29 checks) and its level target; IR 1.98% worse rail; register skew 31.5 ps
+release_1.5_rpe_1g2_ovf,2026-12-23,3281353,6_final,15.8,0.0,10.0,0,0,7479.4,49338,make signoff SIGNOFF_ARGS=--record from a clean checkout with the lock beside it: SIGNOFF PASS rpe_1g2_ovf (29 checks) and its level target; IR 1.98% worse rail; register skew 31.6 ps
+release_1.5_rpe_lp,2026-12-23,3281353,6_final,23.5,0.0,9.4,0,0,7218.0,47084,make signoff SIGNOFF_ARGS=--record from a clean checkout with the lock beside it: SIGNOFF PASS rpe_lp (29 checks) and its level target; IR 1.73% worse rail; register skew 36.1 ps
+release_1.5_rpe_ar,2026-12-23,3281353,6_final,24.5,0.0,5.0,0,0,7211.9,46372,make signoff SIGNOFF_ARGS=--record from a clean checkout with the lock beside it: SIGNOFF PASS rpe_ar (29 checks) and its level target; IR 2.27% worse rail; register skew 17.4 ps
+release_1.5,2026-12-23,3281353,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make signoff from a clean checkout: SIGNOFF PASS for all six levels; exit 0 after 10529 s; all 12 layout hashes of runs/release_1.5.sha256 equal
+reproduce_1.5,2026-12-23,3281353,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make reproduce from a clean checkout (build made by hand; fixed in 37dcaf7): six levels rebuilt in 1015 s; all 12 layout hashes equal
+ci_1.5,2026-12-23,37dcaf7,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run from a clean checkout with an empty HOME passed in 1334 s beside the release run
