@@ -62,3 +62,5 @@ release_1.5_rpe_ar,2026-12-23,3281353,6_final,24.5,0.0,5.0,0,0,7211.9,46372,make
 release_1.5,2026-12-23,3281353,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make signoff from a clean checkout: SIGNOFF PASS for all six levels; exit 0 after 10529 s; all 12 layout hashes of runs/release_1.5.sha256 equal
 reproduce_1.5,2026-12-23,3281353,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make reproduce from a clean checkout (build made by hand; fixed in 37dcaf7): six levels rebuilt in 1015 s; all 12 layout hashes equal
 ci_1.5,2026-12-23,37dcaf7,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run from a clean checkout with an empty HOME passed in 1334 s beside the release run
+confirm_1.5,2026-12-23,b8a2bcb,6_final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make signoff from a clean checkout without --record: SIGNOFF PASS for all six levels with the record check passed; exit 0 after 8707 s; 12 layout hashes equal
+ci_1.5b,2026-12-23,b8a2bcb,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run from a clean checkout with an empty HOME passed in 979 s

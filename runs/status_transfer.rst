@@ -283,3 +283,21 @@ Reproduction and CI
 -------------------
 
 ``make reproduce`` stopped at once in a clean checkout of 3281353, because it wrote its log into ``build`` before anything had made it (fixed in commit 37dcaf7). With ``build`` made by hand, it rebuilt the six levels in 1,015 s beside the release run, and all 12 final DEF and GDS hashes equalled ``runs/release_1.5.sha256``. ``.ci/run`` from a clean checkout of 3281353 with an empty HOME passed in 823 s. At 37dcaf7 it passed again in 1,334 s, beside the release run.
+
+Confirmation at b8a2bcb
+-----------------------
+
+After the record above and ``runs/signoff.csv`` were committed, ``make signoff`` without ``--record`` ran from a clean checkout of b8a2bcb in the same way, with the record check now judging every figure against that file. It ended with exit 0 after 8,707 s, and all 12 layout hashes were equal again:
+
+.. code-block:: text
+
+   SIGNOFF PASS rpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpe_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpe_1g2_ovf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpe_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpe_ar: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make signoff: SIGNOFF PASS for frozen eco 1g2 ovf lp ar
+   layout_hash: PASS: 12 of 12 equal
+
+``.ci/run`` from a clean checkout of b8a2bcb with an empty HOME passed in 979 s.
